@@ -1,0 +1,275 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Moguer-SCE ports, registers and transfers
+.. ----------------------------------------------------------------------------
+
+================================
+Moguer-SCE interface
+================================
+
+This document gives what is seen at the ports and registers of moguer_sce,
+fully enough to verify the block from. The arithmetic, the schedule and the
+budgets are in the Moguer-SCE specification.
+
+1 Ports
+=======
+
+The block has four interfaces and a scan port. All data ports are
+synchronous to clk except the APB port, which is synchronous to pclk. The
+table lists every port.
+
+============== ===== ===== ====== ===== ================================================
+Port           Dir   Width Clock  Edge  Function
+============== ===== ===== ====== ===== ================================================
+clk            in    1     --     West  Core clock, 943 ps
+rst_n          in    1     async  West  Core reset, active low
+pclk           in    1     --     West  APB clock, 5.0 ns, asynchronous to clk
+presetn        in    1     async  West  APB reset, active low
+pk_valid       in    1     clk    South Packed stream beat valid
+pk_ready       out   1     clk    South Packed stream beat accepted
+pk_data        in    128   clk    South Packed stream beat
+tr_in_valid    in    1     clk    North Challenge beat valid
+tr_in_ready    out   1     clk    North Challenge beat accepted
+tr_in_data     in    128   clk    North Challenge, one extension element
+tr_out_valid   out   1     clk    North Transcript beat valid
+tr_out_ready   in    1     clk    North Transcript beat accepted
+tr_out_data    out   128   clk    North Round evaluation or final claim
+tr_out_last    out   1     clk    North Last beat of a slice
+apb_psel       in    1     pclk   West  APB select
+apb_penable    in    1     pclk   West  APB enable
+apb_pwrite     in    1     pclk   West  APB write
+apb_paddr      in    12    pclk   West  APB byte address
+apb_pwdata     in    32    pclk   West  APB write data
+apb_prdata     out   32    pclk   West  APB read data
+apb_pready     out   1     pclk   West  APB transfer done
+apb_pslverr    out   1     pclk   West  APB error response
+scan_en        in    1     clk    West  Scan shift enable
+scan_mode      in    1     --     West  Scan mode, static
+scan_in        in    8     clk    West  Scan chain inputs
+scan_out       out   8     clk    West  Scan chain outputs
+============== ===== ===== ====== ===== ================================================
+
+A transfer on pk, tr_in and tr_out takes place in a cycle in which valid
+and ready are both high at the rising edge of clk. While valid is high and
+ready is low, the sender holds valid and data unchanged. Outputs of the
+block are driven from registers.
+
+In functional use scan_mode and scan_en are held low. In scan mode the APB
+domain is clocked by clk, so all eight chains shift on one clock.
+
+2 Data formats
+==============
+
+A base element occupies a 32-bit lane. An extension element
+a0 + a1·X + a2·X² + a3·X³ of F_p[X]/(X⁴ − 3), with p = 2³¹ − 2²⁴ + 1,
+occupies 128 bits, coefficient k in bits [32k+31:32k].
+
+Every lane that the block sends is canonical, in 0 to p − 1. Every lane
+that the block receives as a field value is taken modulo p: bit 31 is
+ignored, and a 31-bit value v in p to 2³¹ − 1 is used as v − p. The sender
+may therefore send any 32-bit code.
+
+3 Packed stream
+===============
+
+A load is commanded over APB with its target and beat count (section 6),
+and its beats then arrive on pk. Beat n of a load is written to word n of
+its target. The targets and their beat formats are listed below.
+
+====== =========== ========= ===================================================
+Target Table       Max beats Beat n carries
+====== =========== ========= ===================================================
+0      Store       1,024     Entries 4n to 4n+3, entry 4n+j in lane j
+1      Column-eq   256       eq_col(n), an extension element
+2      Row-eq      128       Beat 2a: eq_lo(a); beat 2a+1: eq_hi(a) (a = 0 to 63)
+3      Prefix      64        End offsets of columns 4n to 4n+3, lane j bits [12:0]
+====== =========== ========= ===================================================
+
+The end offset of column c is the dense index one past its last entry, so
+column c covers end(c−1) up to end(c), with end(−1) = 0. A column whose end
+offset equals the previous one is empty. Bits 31:13 of a prefix lane are
+ignored. A prefix load is in error when an end offset is below the previous
+one or above 4,096. The error is recorded and the load still completes.
+
+pk_ready is low unless a load is active and its target is free. A target
+is locked from the acceptance of a start to the end of that slice's round-1
+fold pass. A load accepted while its target is locked waits, with pk_ready
+low, until the lock ends. The pattern of pk_ready within a load is free: a
+prefix beat is taken only once the previous one has been written, and a
+row-eq word is written on its high beat. Beats offered while no load is
+active are not taken.
+
+A target is valid once a load of it has completed (for the prefix table,
+without error). Its valid flag is cleared when a load of it is accepted
+and by a core reset. A load of fewer beats than the maximum leaves the
+higher words as they were.
+
+4 Transcript port
+=================
+
+Each slice sends 26 beats on tr_out and takes 12 challenges on tr_in, in
+the order shown below.
+
+===== ============================== =========== =========
+Step  tr_out beat                    tr_out_last tr_in
+===== ============================== =========== =========
+1     g(0) of round 1                0
+2     g(2) of round 1                0
+3                                                r1
+...   g(0), g(2), r_j of rounds 2 to 12
+37    Final value V                  0
+38    Final weight W                 1
+===== ============================== =========== =========
+
+tr_in_ready is high whenever the core is out of reset. A round waits for
+its challenge from the cycle after its g(2) beat is transferred on tr_out.
+The first tr_in transfer in a cycle in which the round waits is taken as
+its challenge r_j. Every other tr_in transfer is discarded and counted in
+DROPPED. A challenge sent before it is asked for, or left over from before
+a core reset, is therefore lost, and the sender must send the challenge
+again once the g(2) beat has been transferred.
+
+tr_out_valid may stay high for any number of cycles. The block never
+withdraws a beat, and it needs no tr_out_ready to make progress inside a
+round.
+
+5 APB port
+==========
+
+The APB port is an APB3 slave on pclk. A transfer has a setup cycle
+(apb_psel high, apb_penable low) and one or more access cycles, and ends
+in the access cycle in which apb_pready is high. Plain register accesses
+end in their first access cycle. Commands (LOAD, START) and snapshot reads
+(LATENCY, CYCLES, DROPPED) hold apb_pready low until the core has answered
+over the command handshake, which takes about three pclk periods. While
+the APB domain is in reset apb_pready is low. apb_pslverr is valid in the
+cycle in which apb_pready is high.
+
+An access to an address that is not listed, a write to a read-only
+register and a refused command end with apb_pslverr high. A refused
+command changes nothing in the core.
+
+6 Registers
+===========
+
+The registers are 32 bits wide at the byte addresses below. Bits not
+listed read as zero and are ignored on write.
+
+======= ========= ====== =========== ==========================================
+Address Name      Access Reset       Content
+======= ========= ====== =========== ==========================================
+0x000   ID        RO     0x5CE0MM01  [31:16] 0x5CE0, [15:8] multipliers MM, [7:0] 0x01
+0x004   COLUMNS   RW     0           [8:0] column count C of the next slice
+0x008   LOAD      WO     --          Command: [1:0] target, [26:16] beat count
+0x00C   START     WO     --          Command: any write starts a slice
+0x010   STATUS    RO/W1C 0x1         See the table below
+0x014   LATENCY   RO     0           Snapshot: [7:0] largest evaluation latency
+0x018   CYCLES    RO     0           Snapshot: [31:0] slice cycle count
+0x01C   DROPPED   RO     0           Snapshot: [15:0] discarded tr_in beats
+0x020   VERDICT   RO     0           [2:0] verdict code of the last command
+======= ========= ====== =========== ==========================================
+
+With four multipliers ID reads 0x5CE00401.
+
+STATUS gathers single-bit state. Bits 0 to 7 are the core's state passed
+through two-flop synchronizers, so they lag it by up to three pclk periods
+and may change in different cycles. Bits 8 and 9 are set by the APB side
+and cleared by writing 1.
+
+==== ============== ==========================================================
+Bit  Name           Meaning
+==== ============== ==========================================================
+0    CORE_RESET     The core is in reset
+1    BUSY           A slice is running (from its start to its last beat)
+2    LOADING        A load has been accepted and has not completed
+3    VALID_STORE    The store is valid
+4    VALID_COLEQ    The column-eq table is valid
+5    VALID_ROWEQ    The row-eq table is valid
+6    VALID_PREFIX   The prefix table is valid
+7    OFFSET_ERROR   The last prefix load was in error
+8    REFUSED        A command was refused (W1C)
+9    ABORTED        A command was aborted by a core reset (W1C)
+==== ============== ==========================================================
+
+The core decides whether a command is accepted, from its own state in the
+cycle in which it takes the command, and returns its verdict with the
+acknowledge. The APB transfer ends when the verdict arrives. The verdict
+codes and the order in which the reasons are checked are listed below;
+the first that applies is returned.
+
+==== ============== ======================================================= ========
+Code Name           Reason                                                   Applies
+==== ============== ======================================================= ========
+0    ACCEPTED       --                                                       all
+7    CORE_RESET     The core is in reset, or entered reset while pending     all
+6    BAD_LOAD       Beat count 0 or above the target's maximum               LOAD
+2    LOAD_ACTIVE    A load is active (accepted and not complete)             LOAD, START
+1    BUSY           A slice is running                                       START
+3    NOT_VALID      One of the four targets is not valid                     START
+5    OFFSET_ERROR   The prefix table holds an offset error                   START
+4    BAD_COLUMNS    C is 0, above 256, or above four times the prefix beats  START
+==== ============== ======================================================= ========
+
+A snapshot read returns the core's figure as held data under the same
+handshake, so every bit of it belongs to one cycle. A snapshot read while
+the core is in reset ends with apb_pslverr high and reads zero.
+
+LATENCY is the largest evaluation latency of the current slice, or of the
+last one once it has ended; it is cleared when a start is accepted. The
+evaluation latency of a round is the number of clk cycles from the cycle
+after its last memory read up to the cycle in which its g(2) beat is first
+presented on tr_out, less the cycles in which tr_out_valid is high and
+tr_out_ready is low. CYCLES counts clk cycles from the cycle after a start
+is accepted up to the cycle in which the final weight is transferred, less
+the cycles in which a round waits for its challenge and those in which
+tr_out_valid is high and tr_out_ready is low. DROPPED counts discarded
+tr_in beats since the core's reset and wraps at 2¹⁶.
+
+7 Where requests meet
+=====================
+
+The table gives the outcome wherever two requests can meet on one address
+or resource.
+
+=========================================== ==================================================
+Case                                        Outcome
+=========================================== ==================================================
+LOAD while a load is active                 Refused, LOAD_ACTIVE
+LOAD of a target locked by a running slice  Accepted; the load waits with pk_ready low
+LOAD during rounds 2 to 12                  Accepted and runs; the running slice is unaffected
+START while a slice runs                    Refused, BUSY
+START while a load is active or waiting     Refused, LOAD_ACTIVE
+Command while another is pending            Cannot occur: apb_pready is low until the verdict
+Command while the core is in reset          Refused, CORE_RESET
+Core reset while a command is pending       Aborted: apb_pslverr, ABORTED set, CORE_RESET code
+Challenge before its round waits            Discarded and counted in DROPPED
+Two reads of COLUMNS and a write            Plain register: APB transfers are sequential
+Round-1 weights and folds in place          Hidden: no port shows the buffers
+tr_out back-pressure                        Beats wait; CYCLES and LATENCY leave the cycles out
+pk_valid with no load active                Beat not taken
+=========================================== ==================================================
+
+8 Resets
+========
+
+rst_n resets the core (the clk domain) and presetn resets the APB domain.
+Each is asynchronous at its pin, is synchronized in its own domain and
+acts on every register of that domain synchronously. Either may be
+asserted alone, at any time. Each must stay low for at least 30 ns, which
+covers the three pclk periods that the other domain needs to see it and
+the three clk periods of its own synchronizer.
+
+A core reset alone ends a running slice and any load, clears the four
+valid flags, the offset error and the counters, and empties the
+transcript buffers. Memory content is kept but no longer valid. While it
+lasts pk_ready, tr_in_ready and tr_out_valid are low, and commands are
+refused with CORE_RESET. A command that was pending is aborted. The core
+takes a request only after it has seen the request line low, so a command
+never runs twice.
+
+An APB reset alone clears COLUMNS, STATUS bits 8 and 9 and VERDICT, and
+withdraws a pending request. A running slice and an active load go on. A
+command that was pending when the APB reset came may still have been
+carried out by the core; the host learns the state from STATUS.
+
+An access in the first cycle after either reset ends is served once the
+synchronizer has released the domain.

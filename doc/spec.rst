@@ -1,0 +1,367 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst  Moguer-SCE specification
+.. ----------------------------------------------------------------------------
+
+===========================
+Moguer-SCE specification
+===========================
+
+1 Design
+========
+
+Moguer-SCE is the jagged-trace sumcheck engine of a zero-knowledge proving
+accelerator. It is hardened as one flat block on ASAP7, restricted to the
+foundry's approved cell list, and runs at 1.06 GHz at the slow corner
+(SS, 0.63 V, 100 C). The chip carries 32 copies, each in a strip between
+its trace DMA (on the south edge) and the transcript hash unit (on the
+north edge).
+
+The engine proves that a claimed value equals the sum over the dense index
+i of q(i)·w(i). The slice q holds 4,096 base-field entries, tables of
+unequal height packed end to end. For an entry in column c at row r,
+
+   w(i) = eq_col(c) · eq_hi(r[11:6]) · eq_lo(r[5:0])
+
+where the three factors are extension elements read from tables that the
+host loads. Both q(i) and w(i) are zero at and beyond E, the end offset of
+the last column of the slice, whatever the store and the tables hold.
+
+Arithmetic is in KoalaBear, p = 2³¹ − 2²⁴ + 1 = 0x7F000001, and its
+quartic extension F_p[X]/(X⁴ − 3). Element formats, loads, the transcript
+order and the registers are given in the Moguer-SCE interface document.
+
+1.1 Rounds
+----------
+
+The engine runs twelve sumcheck rounds over the twelve dense-index bits,
+low bit first. Round j works on arrays V and W of 2·n entries, with
+n = 4096 >> j pairs. Round 1 starts from V = q and W = w. A round has an
+evaluate pass and a fold pass.
+
+* Evaluate: g(0) = Σ V[2k]·W[2k] and
+  g(2) = Σ (2V[2k+1] − V[2k])·(2W[2k+1] − W[2k]), sent as two beats.
+* The receiver derives g(1) from its running claim and returns the
+  challenge r_j.
+* Fold: V'[k] = V[2k] + r_j·(V[2k+1] − V[2k]) and likewise W', written in
+  place, low pairs first.
+
+After the twelfth fold the final claim, V[0] then W[0], is sent.
+
+Every lane sent is canonical, so a sum equal to p is sent as 0. Lanes
+received are reduced modulo p at the block's edge (the load unit and the
+transcript unit), so every value inside the engine is canonical.
+
+1.2 Segments and the cached product
+-----------------------------------
+
+A segment is a maximal run of dense indices below E with one column and
+one row-high index r[11:6]. The weight generator keeps the cached product
+P = eq_col(c)·eq_hi(h) of the current segment, so each weight costs one
+extension product, w = P·eq_lo(r[5:0]). Index i opens a segment when
+i < E and i = 0 or its column or r[11:6] differs from those of i − 1. A
+pair can open at most two segments.
+
+The load unit drops empty columns and stores each non-empty one with its
+column number, so the translator steps from one stored entry to the next
+without a bubble. Stored entry n holds {column number (bits 20:13), end
+offset (bits 12:0)} of the n-th non-empty column. The slice ends at the
+first stored entry whose column number is C or more, or after the last
+stored entry. E is the end offset of the entry before it.
+
+2 Schedule
+==========
+
+2.1 Passes and cycles
+---------------------
+
+The multiply array has MULTIPLIERS base-field multipliers (four by
+default). At four it forms one coefficient of an extension product a
+cycle, so an extension-by-extension product takes four issue cycles and a
+base-by-extension product one. The table gives each pass at four
+multipliers.
+
+==================== ================================================ ========================= =============
+Pass                 Per pair (2k, 2k+1)                              Products                  Cycles a pair
+==================== ================================================ ========================= =============
+Round 1 evaluate     w(2k), w(2k+1) = P·eq_lo; w(2k) written to       2 ext + 2 base,           10 + 4·s
+                     weight word k, w(2k+1) to value word k;          and 1 ext per new P
+                     g(0) += q0·w0; g(2) += (2q1−q0)(2w1−w0)
+Round 1 fold         w0, w1 read back; q' = q0 + r1·(q1−q0);          1 base + 1 ext            5
+                     w' = w0 + r1·(w1−w0); word k written
+Rounds 2-12 evaluate g(0) += v0·w0; g(2) += (2v1−v0)(2w1−w0)          2 ext                     8
+Rounds 2-12 fold     v' and w' with r_j; word k written in place      2 ext                     8
+==================== ================================================ ========================= =============
+
+Here s is the number of segments that the pair opens (0, 1 or 2). Pairs at
+or beyond E take 10 cycles and produce zeros. The slice cycle count, as
+CYCLES reports it (Moguer-SCE interface, section 6), is exactly
+
+   slice_cycles = Σ_k (10 + 4·s_k) + 2048·5 + Σ_{j=2..12} 16·(4096 >> j) + K
+                = 63,472 + 4·S + K
+
+where S is the number of segments of the slice and K is the fixed overhead
+of pipeline fill, drain and turnaround over the twelve rounds, given in
+section 3.6. S ranges from 1 to 4,096, so a slice takes from 63,476 + K to
+79,856 + K cycles.
+
+At other multiplier counts the array issues the base multiplies of a pass
+as one packed stream, MULTIPLIERS a cycle, with a partial sum for each
+coefficient, so that the cycles of a pass scale as 4/MULTIPLIERS.
+
+2.2 Evaluation latency
+----------------------
+
+From the last memory read of a round's evaluate pass to the first cycle
+in which its g(2) beat is presented on tr_out takes at most 24 cycles, not
+counting cycles in which tr_out_valid is high and tr_out_ready is low. In
+round 1 the last pair's store word is read only after its weights are
+formed, so only base products follow the last read. The engine records
+the largest count of a slice in LATENCY.
+
+3 Micro-architecture
+====================
+
+3.1 Units
+---------
+
+Each unit is one module in one file. SRAMs, clock gates, clock muxes and
+synchronizers sit behind wrappers. The table lists the units.
+
+============================ =====================================================================
+Module                       Content
+============================ =====================================================================
+moguer_sce                   Ports, unit wiring, scan ports (scan outputs tied low until stitching)
+sce_pkg                      Field constants, widths, MULTIPLIERS
+sce_apb_regs                 APB slave, registers, command and snapshot requests (pclk)
+sce_sync                     Two-flop synchronizer
+sce_reset_sync               Reset synchronizer
+sce_cmd_handshake            Request and acknowledge with held data, both directions
+sce_load_unit                pk stream into the store and the tables, modulo-p reduction
+sce_entry_store              Four 256x128 macros, lane select
+sce_index_translator         Prefix table, column and row tracking, segment lookahead
+sce_weight_gen               Column-eq and row-eq tables, cached product, weight issue
+sce_field_mul                One pipelined 31-bit modular multiplier with KoalaBear reduction
+sce_mul_array                MULTIPLIERS field multipliers, operand routing, coefficient sums
+sce_round_accum              g(0) and g(2) accumulators
+sce_fold_unit                Differences, fold sums, write-back
+sce_fold_buffer              Eight 256x128 macros, bank select, capture register (two instances)
+sce_sequencer                Passes, rounds, command verdicts, locks, counters
+sce_transcript               tr_in and tr_out buffers, challenge filter, message order
+sce_sram_256x128             fakeram_256x128 wrapper
+sce_sram_256x32              fakeram7_256x32 wrapper
+sce_sram_64x256              fakeram7_64x256 wrapper
+sce_clock_gate               Integrated clock gate cell wrapper
+sce_clock_mux                Clock mux for the APB domain in scan mode
+============================ =====================================================================
+
+3.2 Multiply array
+------------------
+
+The array takes one issue a cycle. An issue is four base multiplies
+a_l·b_l on lanes l = 0 to 3 and a mode. In sum mode the four products are
+added into one coefficient; in lane mode each lane gives one coefficient.
+Coefficient k of an extension product a·b is
+
+   c_k = Σ_{i ≤ k} a_i·b_{k−i} + 3·Σ_{i > k} a_i·b_{k−i+4}
+
+so its issue takes lane i as a_i times b_{k−i} or 3·b_{k−i+4}. The factor
+three is applied to the b operand before issue. A base-by-extension
+product is one lane-mode issue. Each issue carries a tag that names its
+destination (cached product, weight, accumulator or fold result) and
+coefficient, and the tag travels down the pipeline with the products.
+
+The field multiplier computes a 62-bit product and reduces it with
+2³¹ ≡ 2²⁴ − 1 (mod p) into 0 to p − 1. Its latency L is a parameter of
+the RTL and at most 6.
+
+3.3 Round-1 evaluate pipeline
+-----------------------------
+
+Round 1 is software-pipelined over three pairs. In the slot of pair k the
+array issues the cached products that pair k+2 needs, then the eight
+weight issues of pair k+1, then the two lane-mode issues of the
+accumulator products of pair k. Each slot is 10 + 4·s cycles for the s
+segments opened by the pair whose products it forms, so every result is
+ready at least ten cycles before it is used. The translator runs at least
+three pairs ahead of the issue.
+
+Pair k's store word is read in the slot that issues its accumulator
+products, after its weights have been written to the fold buffers. The
+weights w(2k) and w(2k+1) are written to weight word k and value word k.
+
+3.4 Fold buffers
+----------------
+
+Each buffer is eight 256x128 macros. Folded word k lies in bank k[10:8] at
+address k[7:0]. A read is one cycle: macro access, eight-way bank select by
+the registered bank index, and the capture register. The select masks
+unselected banks, since a macro without chip enable drives no defined
+output. Each macro is single-ported, so a bank does a read or a write in a
+cycle. The slot of a pair reserves its read cycles and one write cycle for
+an earlier pair's result, so reads and writes never meet on a macro.
+
+In rounds 2 to 12 the fold of pair m reads words 2m and 2m+1 and writes
+word m. Since m ≤ 2m and pairs go low first, a word is written only after
+its last read in that pass. The next evaluate pass starts only after the
+last fold write has completed.
+
+3.5 Accumulators and the fold unit
+----------------------------------
+
+g(0) and g(2) are kept as four canonical coefficients each, updated by a
+modular add in the cycle that a result arrives. They are cleared at the
+start of each evaluate pass and sent after its last result. The fold unit
+forms the differences (v1 − v0, w1 − w0, 2v1 − v0, 2w1 − w0) ahead of
+issue and the fold sums v0 + r·(v1 − v0) after it.
+
+3.6 Overhead
+------------
+
+K, the overhead of a slice over its per-pair cycles, is fixed by the
+pipeline depths and does not depend on the slice's shape. Its value for
+the RTL as built is given here and used by the reference model:
+
+   K = (to be set from the RTL)
+
+4 Memories
+==========
+
+The block holds 23 macros. The kit's fakeram views are typical-only, so
+figures that rest on them are estimates. The table lists them.
+
+================== ================= ===== ===================================================
+Memory             Macro             Count Organization
+================== ================= ===== ===================================================
+Entry store        fakeram_256x128   4     Entry i at word i/4, lane i mod 4, macro word[9:8]
+Prefix table       fakeram7_256x32   1     Entry n = {column (20:13), end offset (12:0)}
+Column-eq table    fakeram_256x128   1     Word c = eq_col(c)
+Row-eq table       fakeram7_64x256   1     Word a = {eq_hi(a), eq_lo(a)}
+Value buffer       fakeram_256x128   8     Folded value k at bank k[10:8], word k[7:0]
+Weight buffer      fakeram_256x128   8     Folded weight k, same mapping
+================== ================= ===== ===================================================
+
+The project has its own behavioral model of each macro for simulation,
+since the kit's model ORs each write into the old word and the 64x256 macro
+ships none. A model reads the old word on a write cycle and drives X on its
+output after a cycle without chip enable.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The constraints name two clocks, clk at 943 ps and pclk at 5.0 ns, which
+are asynchronous to each other. Uncertainty is 28 ps for setup and 8 ps for
+hold on every clock in every mode.
+
+5.2 Crossings
+-------------
+
+Configuration crosses from pclk to clk as held data qualified by a
+four-phase request and acknowledge (sce_cmd_handshake). The request line
+passes through a two-flop synchronizer, and the command fields stay
+unchanged from the request's rise until the acknowledge is seen. The
+acknowledge carries the verdict and the snapshot figures back the same
+way. Single-bit status crosses through two-flop synchronizers. Each domain's
+reset state is synchronized into the other.
+
+5.3 Resets
+----------
+
+Every flop resets synchronously, since ASAP7 has no scan flop with an
+asynchronous reset. rst_n and presetn are asynchronous at the pins and are
+each synchronized in their own domain by two flops; the synchronized
+reset is asserted from the second edge after the pin falls and released
+from the second edge after it rises.
+
+The minimum low time of each reset is 30 ns. A reset must be seen by its
+own domain, which takes three edges of its clock (up to 15 ns for pclk),
+and by the other domain through its reset-state synchronizer, three
+further edges of that clock (up to 15 ns). Two-phase requests in flight
+then fall, since the core drops its acknowledge and the APB side drops its
+request while the other is in reset. What each reset does alone is given
+in the Moguer-SCE interface document, section 8.
+
+5.4 Modes
+---------
+
+The table lists the modes.
+
+====== ================================= ================================================
+Mode   Held by case analysis             Clocks
+====== ================================= ================================================
+func   scan_mode = 0, scan_en = 0        clk 943 ps, pclk 5.0 ns
+shift  scan_mode = 1                     clk 10 ns; the APB domain takes clk through
+                                         sce_clock_mux; scan_en timed as an input
+====== ================================= ================================================
+
+All flops are scan flops in eight chains of equal length to within one
+flop, stitched by location after a first global placement. Clock gates are
+integrated clock gate cells with their test enable on scan_en.
+
+6 Floorplan and clocking
+========================
+
+The outline is a 5:1 rectangle sized so that cell area plus macro area is
+52% of the core at the first synthesis. It is fixed at RTL freeze. The
+macro area is 31,400 um² (21 fakeram_256x128 of 16.72 x 84 um, one
+fakeram7_256x32 of 8.36 x 42 um and one fakeram7_64x256 of 33.25 x 46.8 um).
+
+The 23 macros stand upright in one row flush with the south core edge,
+placed as back-to-back pairs (R0 and MY) so that the pins of two macros
+face each channel. West to east the row holds the value buffer (banks 7 to
+0), the entry store, the prefix and column-eq tables, the row-eq table and
+the weight buffer (banks 0 to 7). Bank 0 of each buffer lies nearest the
+center, where the later rounds read. A logic band runs along the north
+edge. The multiply array, accumulators, fold unit, weight generator and
+transcript unit lie at its center under the tr pins; the APB registers
+and synchronizers lie at its west end.
+
+Pins: the packed stream on the south edge across the store; the
+transcript port on the north edge at the center; APB, clocks, resets and
+scan on the west edge. Signal routing uses M1 to M7; M8 and M9 carry power
+only. The grid straps M1 rails on M5 and M6, with M7, M8 and M9 above, and
+the block's supply pins are M9 straps.
+
+clk enters on the west edge and runs as a buffered trunk along the strip
+at mid-height on M6 and M7 with a double-width rule, feeding leaf
+clusters. The SRAM clock pins hang on the register tree. pclk has a small
+tree at the west end.
+
+7 Budgets
+=========
+
+7.1 Timing
+----------
+
+The table derives the main timing budgets at SS with a 943 ps period.
+
+============================= =====================================================================
+Path                          Budget
+============================= =====================================================================
+Fold-buffer read              943 − 28 uncertainty − 240 macro access − 30 setup − 20 skew = 625 ps
+                              for bank select and up to 200 um of wire
+pk port                       943 − 380 − 28 = 535 ps inside the block
+tr port                       943 − 470 − 28 = 445 ps inside the block
+APB port                      5000 − 2000 − 28 = 2,972 ps inside the block
+============================= =====================================================================
+
+The macro access figure is the typical view's 218 ps with a 10% derate.
+
+7.2 Latency
+-----------
+
+In rounds 2 to 12 the 24 cycles after the last buffer read cover the
+capture register, transport to the array, operand preparation, the last
+pair's eight issue cycles, the multiplier latency L, the coefficient sum,
+the accumulate and the output register. In round 1 they cover the capture,
+the differences 2q1 − q0, two lane-mode issues, L, the accumulate and the
+output register.
+
+7.3 Area
+--------
+
+The instance count is about 50,000, set mainly by the multiplier count,
+which is chosen within 3 to 6 at the first synthesis to come nearest that
+figure. The core area is derived from the first synthesis in section 6.
