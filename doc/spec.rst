@@ -218,10 +218,14 @@ issue and the fold sums v0 + r·(v1 − v0) after it.
 ------------
 
 K, the overhead of a slice over its per-pair cycles, is fixed by the
-pipeline depths and does not depend on the slice's shape. Its value for
-the RTL as built is given here and used by the reference model:
+pipeline depths and does not depend on the slice's shape. With an array
+latency A (multiplier latency plus the coefficient sum) it is
 
-   K = (to be set from the RTL)
+   K = 253 + 24·A
+
+which is 373 cycles at A = 5, the value of the RTL as built and of the
+reference model. The evaluation latency is then 11 + A = 16 cycles in
+rounds 2 to 12 and 6 + A = 11 cycles in round 1.
 
 4 Memories
 ==========

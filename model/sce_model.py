@@ -43,9 +43,9 @@ LATER_PASS_PRODUCTS     = 32
 MULTIPLIERS = 4
 
 # Pipeline fill, drain and turnaround of one slice, independent of shape.
-# Held at 0 until the RTL fixes it, so the case tree's cycle counts are pair
-# cycles only and must be regenerated when this changes.
-FIXED_OVERHEAD_CYCLES = 0
+# It follows the RTL's pipeline depths (253 + 24 x array latency, with an
+# array latency of 5); the case tree must be regenerated when it changes.
+FIXED_OVERHEAD_CYCLES = 373
 
 # ----------------------------------------------------------------------------
 # Field arithmetic

@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------------
+# guard_open_outputs.sdc  Functional constraints without transcript outputs
+# ----------------------------------------------------------------------------
+
+source constraints/func.sdc
+
+unset_output_delay [get_ports tr_out_*]
