@@ -204,8 +204,8 @@ Code Name           Reason                                                   App
 6    BAD_LOAD       Beat count 0 or above the target's maximum               LOAD
 2    LOAD_ACTIVE    A load is active (accepted and not complete)             LOAD, START
 1    BUSY           A slice is running                                       START
+5    OFFSET_ERROR   The last prefix load was in error                        START
 3    NOT_VALID      One of the four targets is not valid                     START
-5    OFFSET_ERROR   The prefix table holds an offset error                   START
 4    BAD_COLUMNS    C is 0, above 256, or above four times the prefix beats  START
 ==== ============== ======================================================= ========
 

@@ -164,8 +164,9 @@ Coefficient k of an extension product a·b is
 
    c_k = Σ_{i ≤ k} a_i·b_{k−i} + 3·Σ_{i > k} a_i·b_{k−i+4}
 
-so its issue takes lane i as a_i times b_{k−i} or 3·b_{k−i+4}. The factor
-three is applied to the b operand before issue. A base-by-extension
+so its issue takes lane i as a_i times b_{k−i}, or 3·a_i times
+b_{k−i+4}. The factor three is applied to the a operand before issue, and
+the coefficients are issued in the order 3, 2, 1, 0. A base-by-extension
 product is one lane-mode issue. Each issue carries a tag that names its
 destination (cached product, weight, accumulator or fold result) and
 coefficient, and the tag travels down the pipeline with the products.
@@ -177,13 +178,12 @@ the RTL and at most 6.
 3.3 Round-1 evaluate pipeline
 -----------------------------
 
-Round 1 is software-pipelined over three pairs. In the slot of pair k the
-array issues the cached products that pair k+2 needs, then the eight
-weight issues of pair k+1, then the two lane-mode issues of the
-accumulator products of pair k. Each slot is 10 + 4·s cycles for the s
-segments opened by the pair whose products it forms, so every result is
-ready at least ten cycles before it is used. The translator runs at least
-three pairs ahead of the issue.
+Round 1 is software-pipelined. The slot of pair n issues the two
+lane-mode accumulator products of pair n − 1, the cached products of pair
+n + 4 and the eight weight issues of pair n + 2. A slot lasts 10 + 4·s
+cycles for the s segments opened by the pair whose cached products it
+forms, so the per-pair cycles are as in section 2.1 and every result is
+ready well before it is used. The translator runs ahead of the issue.
 
 Pair k's store word is read in the slot that issues its accumulator
 products, after its weights have been written to the fold buffers. The
@@ -200,8 +200,9 @@ output. Each macro is single-ported, so a bank does a read or a write in a
 cycle. The slot of a pair reserves its read cycles and one write cycle for
 an earlier pair's result, so reads and writes never meet on a macro.
 
-In rounds 2 to 12 the fold of pair m reads words 2m and 2m+1 and writes
-word m. Since m ≤ 2m and pairs go low first, a word is written only after
+In rounds 2 to 12 each pass reads the buffers staggered: V[2m] first,
+then W[2m] with V[2m+1], then W[2m+1], which is the pass's last read of
+the pair. The fold of pair m writes word m. Since m ≤ 2m and pairs go low first, a word is written only after
 its last read in that pass. The next evaluate pass starts only after the
 last fold write has completed.
 
@@ -221,11 +222,11 @@ K, the overhead of a slice over its per-pair cycles, is fixed by the
 pipeline depths and does not depend on the slice's shape. With an array
 latency A (multiplier latency plus the coefficient sum) it is
 
-   K = 253 + 24·A
+   K = 314 + 24·A
 
-which is 373 cycles at A = 5, the value of the RTL as built and of the
-reference model. The evaluation latency is then 11 + A = 16 cycles in
-rounds 2 to 12 and 6 + A = 11 cycles in round 1.
+which is 434 cycles at A = 5, the value of the RTL as built and of the
+reference model. The evaluation latency is then 12 + A = 17 cycles in
+rounds 2 to 12 and 8 + A = 13 cycles in round 1.
 
 4 Memories
 ==========

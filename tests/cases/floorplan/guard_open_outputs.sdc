@@ -4,4 +4,4 @@
 
 source constraints/func.sdc
 
-unset_output_delay [get_ports tr_out_*]
+unset_output_delay -clock clk [get_ports tr_out_*]
