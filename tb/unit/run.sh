@@ -90,6 +90,10 @@ done
 run_unit sce_fold_buffer || failures=$((failures + 1))
 run_conflict || failures=$((failures + 1))
 
+for unit in sce_cmd_handshake sce_apb_regs sce_load_unit sce_transcript sce_clock_reset; do
+  run_unit $unit || failures=$((failures + 1))
+done
+
 if [ $failures -ne 0 ]; then
   echo "$failures unit checks failed"
   exit 1
