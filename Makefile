@@ -131,3 +131,74 @@ eq: $(EQ_DIR).pass
 
 eq-synth:
 	$(MAKE) eq EQ_NETLIST=$(SYNTH)/$(TOP).synth.v
+
+# ----------------------------------------------------------------------------
+# Scan shift and reset checks in simulation
+# ----------------------------------------------------------------------------
+
+CHECKS        := $(BUILD)/checks
+CHECK_THREADS := 4
+SIMULATOR     := tools/simulate.sh
+KIT_MODELS    := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
+                 $(PLATFORM_DIR)/verilog/stdcell/empty.v
+MACRO_MODELS  := $(foreach macro,$(MACROS),tb/models/$(macro).sv)
+SIM_ARGUMENTS  = --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS) \
+                 --simulator $(SIMULATOR) --threads $(CHECK_THREADS)
+
+SCAN_NETLIST  ?= $(BUILD)/flow/6_detail_place.v
+SCAN_NAME      = $(basename $(notdir $(SCAN_NETLIST)))
+CHECK_SCAN     = python3 scripts/check_scan_shift.py --top $(TOP) --chains 8 \
+                 --bench tb/checks/scan_shift_tb.sv $(SIM_ARGUMENTS)
+
+RESET_NETLIST ?= $(SYNTH)/$(TOP).synth.v
+RESET_NAME     = $(basename $(notdir $(RESET_NETLIST)))
+CHECK_RESET    = python3 scripts/check_reset_x.py --bench tb/checks/reset_x_tb.sv $(SIM_ARGUMENTS)
+
+.PHONY: check-scan-shift test-scan-shift check-reset-x test-reset-x
+
+check-scan-shift:
+	$(CHECK_SCAN) --netlist $(SCAN_NETLIST) --build $(CHECKS)/scan_shift/$(SCAN_NAME) \
+	  --report $(CHECKS)/scan_shift/$(SCAN_NAME).rpt
+
+check-reset-x:
+	$(CHECK_RESET) --design design.json --build $(CHECKS)/reset_x/rtl --report $(CHECKS)/reset_x/rtl.rpt
+	$(CHECK_RESET) --netlist $(RESET_NETLIST) --build $(CHECKS)/reset_x/$(RESET_NAME) \
+	  --report $(CHECKS)/reset_x/$(RESET_NAME).rpt
+
+# Each bad case gives, on its '// fails:' line, the failure that it must
+# raise. A missing netlist and a zero time-out must end in an error.
+# $(1) command, $(2) cases folder, $(3) report folder, $(4) target name
+define expect_failures
+	@for case in $(sort $(wildcard $(2)/*.v)); do \
+	   name=$$(basename $$case .v); \
+	   expected=$$(sed -n 's|^// fails: ||p' $$case); \
+	   report=$(3)/bad_$$name.rpt; \
+	   if $(1) --netlist $$case --build $(3)/bad_$$name --report $$report > /dev/null; then \
+	     echo "$(4): $$name passed the check"; exit 1; \
+	   fi; \
+	   if grep -q '^error' $$report || ! grep -Eq "^failure .*$$expected" $$report; then \
+	     echo "$(4): $$name did not fail on '$$expected'"; cat $$report; exit 1; \
+	   fi; \
+	   printf '$(4): %-14s %s\n' $$name "$$(grep -Em 1 "^failure .*$$expected" $$report | sed 's/^failure *//')"; \
+	 done
+	@! $(1) --netlist $(2)/absent.v --build $(3)/bad_absent --report $(3)/bad_absent.rpt > /dev/null
+	@grep -q '^error .*absent.v' $(3)/bad_absent.rpt
+	@! $(1) --netlist $(firstword $(sort $(wildcard $(2)/*.v))) --timeout 0 \
+	  --build $(3)/bad_timeout --report $(3)/bad_timeout.rpt > /dev/null
+	@grep -q '^error .*time-out' $(3)/bad_timeout.rpt
+	@echo "$(4): a missing netlist and a time-out ended in errors"
+endef
+
+test-scan-shift:
+	$(call expect_failures,$(CHECK_SCAN),tests/cases/scan_shift_bad,$(CHECKS)/scan_shift,test-scan-shift)
+
+test-reset-x:
+	$(call expect_failures,$(CHECK_RESET),tests/cases/reset_x_bad,$(CHECKS)/reset_x,test-reset-x)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	scripts/ci.sh
