@@ -11,7 +11,7 @@ package sce_pkg;
 
   // sizing
   localparam int          MULTIPLIERS   = 4;
-  localparam int          MUL_LATENCY   = 4;
+  localparam int          MUL_LATENCY   = 6;
   localparam int          ARRAY_LATENCY = MUL_LATENCY + ((MULTIPLIERS == 3) ? 2 : 1);
 
   // slice geometry
