@@ -66,8 +66,20 @@ module sce_index_translator (
   logic [2:0]                   queue_count;
   logic                         queue_pop;
 
+  // The entry count is held from the start, because a prefix load accepted
+  // under the lock restarts the load unit's count while the slice runs.
+  logic [8:0] slice_entries;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slice_entries <= 9'd0;
+    end else if (walk_start) begin
+      slice_entries <= entries;
+    end
+  end
+
   // An entry belongs to the slice while it is stored and its column is below C.
-  assign fetched_inside = (pending_index < entries)
+  assign fetched_inside = (pending_index < slice_entries)
                         && ({1'b0, prefix_read_data[20:13]} < columns);
 
   assign fetch_read = fetching
