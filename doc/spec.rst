@@ -172,8 +172,9 @@ destination (cached product, weight, accumulator or fold result) and
 coefficient, and the tag travels down the pipeline with the products.
 
 The field multiplier computes a 62-bit product and reduces it with
-2³¹ ≡ 2²⁴ − 1 (mod p) into 0 to p − 1. Its latency L is a parameter of
-the RTL and at most 6.
+2³¹ ≡ 2²⁴ − 1 (mod p) into 0 to p − 1. Its latency L is six cycles: two
+carry-save stages, the 62-bit add, the fold tree, the 34-bit add, and the
+last fold with one subtraction of p.
 
 3.3 Round-1 evaluate pipeline
 -----------------------------
@@ -224,9 +225,10 @@ latency A (multiplier latency plus the coefficient sum) it is
 
    K = 314 + 24·A
 
-which is 434 cycles at A = 5, the value of the RTL as built and of the
-reference model. The evaluation latency is then 12 + A = 17 cycles in
-rounds 2 to 12 and 8 + A = 13 cycles in round 1.
+which is 482 cycles at A = 7 (a six-stage field multiplier and one sum
+stage), the value of the RTL as built and of the reference model. The
+evaluation latency is then 12 + A = 19 cycles in rounds 2 to 12 and
+8 + A = 15 cycles in round 1.
 
 4 Memories
 ==========

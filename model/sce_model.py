@@ -43,9 +43,10 @@ LATER_PASS_PRODUCTS     = 32
 MULTIPLIERS = 4
 
 # Pipeline fill, drain and turnaround of one slice, independent of shape.
-# It follows the RTL's pipeline depths (314 + 24 x array latency, with an
-# array latency of 5); the case tree must be regenerated when it changes.
-FIXED_OVERHEAD_CYCLES = 434
+# It follows the RTL's pipeline depths, 314 + 24 x the multiply array's
+# latency; the case tree must be regenerated when either changes.
+ARRAY_LATENCY         = 7
+FIXED_OVERHEAD_CYCLES = 314 + 24 * ARRAY_LATENCY
 
 # ----------------------------------------------------------------------------
 # Field arithmetic
