@@ -105,8 +105,10 @@ if {[llength $placed_gates]} {
 # ----------------------------------------------------------------------------
 
 # The netlist aims 12 % under the period, near what the estimate can reach,
-# so the layout keeps about 100 ps for wires, the tree and scan.
-set_layout_estimate -figures {aim 0.88}
+# so the layout keeps about 100 ps for wires, the tree and scan. The
+# estimate also takes the constraints' 5 % late derate, which it would
+# otherwise leave out.
+set_layout_estimate -figures {aim 0.88 derate 0.05}
 
 file delete -force $out_dir/stages
 synthesize -effort high -stages $out_dir/stages
