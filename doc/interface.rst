@@ -93,10 +93,12 @@ one or above 4,096. The error is recorded and the load still completes.
 pk_ready is low unless a load is active and its target is free. A target
 is locked from the acceptance of a start to the end of that slice's round-1
 fold pass. A load accepted while its target is locked waits, with pk_ready
-low, until the lock ends. The pattern of pk_ready within a load is free: a
-prefix beat is taken only once the previous one has been written, and a
-row-eq word is written on its high beat. Beats offered while no load is
-active are not taken.
+low, until the lock ends. Store, column-eq and row-eq loads stream at one
+beat a cycle: once pk_ready has risen for such a load it stays high until
+the load's last beat is taken, except while the target is locked. A prefix
+beat is taken only once the previous one has been written, so the pattern
+of pk_ready in a prefix load is free. A row-eq word is written on its high
+beat. Beats offered while no load is active are not taken.
 
 A target is valid once a load of it has completed (for the prefix table,
 without error). Its valid flag is cleared when a load of it is accepted
