@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh  Integration checks, each step logged and counted
+# ----------------------------------------------------------------------------
+
+set -u
+
+cd "$(dirname "$0")/.."
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=""
+
+# Runs one named step; its log stays in build/ci for reading.
+step() {
+  name=$1
+  shift
+  start=$(date +%s)
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    printf 'PASS  %-22s %5d s\n' "$name" $(( $(date +%s) - start ))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    printf 'FAIL  %-22s %5d s  (build/ci/%s.log)\n' "$name" $(( $(date +%s) - start )) "$name"
+    tail -n 30 "$log_dir/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# A sign-off run passes on PASS, OPEN or PARTIAL, and fails on anything else.
+signoff_step() {
+  signoff run signoff/moguer_sce.toml "$@"
+  status=$?
+  [ $status -eq 0 ] || return $status
+}
+
+# Function checks of the RTL run beside the layout chain.
+step signoff_function signoff_step --only lock,design,bench,mutants &
+function_job=$!
+
+step model_self_test python3 model/sce_model.py --self-test
+step model_cases     python3 model/sce_model.py --check tests/cases
+step unit_benches    tb/unit/run.sh
+step views_synth     make views synth
+step cell_list_fails make test-cell-list
+step flow_place      make flow-ci
+step cell_list_place make check-list NETLIST=build/flow/6_detail_place.v
+step equivalence     make eq EQ_NETLIST=build/flow/6_detail_place.v
+step scan_shift      make check-scan-shift SCAN_NETLIST=build/flow/6_detail_place.v
+step scan_shift_fails make test-scan-shift
+step reset_x         make check-reset-x
+step reset_x_fails   make test-reset-x
+step signoff_early   signoff_step --early build/flow/6_detail_place.def
+
+wait $function_job
+grep -h '^SIGNOFF' build/ci/signoff_function.log build/ci/signoff_early.log 2>/dev/null
+
+# The background step counted in its own shell, so count it from its log.
+if grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' build/ci/signoff_function.log; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  failures="$failures signoff_function"
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
