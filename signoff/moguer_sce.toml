@@ -76,6 +76,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# scan ports carry no data in function, and keep 40% of the core period
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
