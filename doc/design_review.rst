@@ -37,8 +37,9 @@ R6   Medium   Round-1 evaluation latency was not measured and had two       The 
                                                                             after its weights are formed
 R7   Medium   The latency record crossed bit by bit and could read back a   Multi-bit status crosses as held data under the request and  test=status; crossing check at sign-off
               value it never held                                           acknowledge
-R8   Medium   Multiplier counts other than four missed the throughput goal  Packed issue of base multiplies with a partial sum per       Unit bench of the multiply array at 3
-              (92,000 to 120,000 against 84,000)                            coefficient, so cycles scale as 4/MULTIPLIERS                to 6; the goal at the chosen count
+R8   Medium   Multiplier counts other than four missed the throughput goal  Packed issue with a partial sum per coefficient, built at    Unit bench of the multiply array at 3
+              (92,000 to 120,000 against 84,000)                            three; open at five and six, where the array takes one       to 6; the goal at the chosen count,
+                                                                            four-product issue a cycle. Four was chosen at synthesis     four (test=workload)
 R9   Low      Table loads outran their macros: four prefix entries a beat   A prefix beat is taken once the previous one has drained;    test=loadlock (tables loaded with
               into a 32-bit macro, and no write mask on the row-eq macro    a row-eq word is written on its high beat                    pk_valid held high)
 ==== ======== ============================================================= ============================================================ ======================================
