@@ -20,6 +20,8 @@ module moguer_sce_tb;
   localparam logic [11:0] ADDR_DROPPED = 12'h01C;
   localparam logic [11:0] ADDR_VERDICT = 12'h020;
 
+  localparam logic [11:0] SNAPSHOT_ADDRESSES [3] = '{ADDR_LATENCY, ADDR_CYCLES, ADDR_DROPPED};
+
   localparam int ACCEPTED     = 0;
   localparam int BUSY         = 1;
   localparam int LOAD_ACTIVE  = 2;
@@ -281,6 +283,9 @@ module moguer_sce_tb;
   int     pk_allow_beats = 0;
   bit     pk_lock_watch  = 1'b0;
   longint pk_first_ready = 0;
+  int     pk_load_target = PREFIX;
+  int     pk_load_beats  = 0;
+  bit     pk_ready_seen  = 1'b0;
 
   // APB master
   bit      apb_busy    = 1'b0;
@@ -706,6 +711,9 @@ module moguer_sce_tb;
         pk_allow_beats = count;
         pk_lock_watch  = slice_running && (r1_edge == 0 || clk_edge < r1_edge + FOLD1_MIN_CYCLES);
         pk_first_ready = 0;
+        pk_load_target = target;
+        pk_load_beats  = count;
+        pk_ready_seen  = 1'b0;
       end
       apb_command(ADDR_LOAD, (count << 16) | target, code);
       if (code != want) begin
@@ -1028,11 +1036,24 @@ module moguer_sce_tb;
       wait_pclk(20);
       begin
         int epoch;
+        longint start_edge;
+        logic [31:0] data;
+        bit err;
+        start_edge = clk_edge;
         start_slice(1'b1);
         epoch = core_epoch;
         fork
           serve_challenges(epoch);
         join_none
+
+        // the accepted START clears the last slice's figures
+        snapshot(ADDR_LATENCY, data, err);
+        if (err || data != 0) report_error($sformatf("LATENCY reads %0d just after a START", data));
+        snapshot(ADDR_CYCLES, data, err);
+        if (err || longint'(data) > clk_edge - start_edge) begin
+          report_error($sformatf("CYCLES reads %0d just after a START, %0d clk cycles in", data,
+                                 clk_edge - start_edge));
+        end
         wait_slice_end();
         check_figures(cycles_free, latency_free);
       end
@@ -1140,10 +1161,10 @@ module moguer_sce_tb;
     endtask
 
     static task automatic test_core_reset();
-      int code, epoch, cycles, latency, handshake_clk;
+      int code, epoch, cycles, latency, handshake_clk, cycles_again, latency_again;
       string outcomes;
       realtime t0;
-      logic [31:0] data;
+      logic [31:0] data, held_cycles;
       bit err;
 
       read_case("resets", 0);
@@ -1191,6 +1212,43 @@ module moguer_sce_tb;
       check_idle_status(32'hFF, "after a reset while round 1 waited");
       command_start(code);
 
+      // reset while g(0) of round 2 waits under back-pressure, g(2) not yet shown
+      load_case_tables();
+      start_slice(1'b1);
+      epoch = core_epoch;
+      fork
+        serve_challenges(epoch);
+      join_none
+      wait (g2_count >= 1);
+      #(CLK_DRIVE_NS);
+      tr_out_ready_set = 1'b1;
+      tro_mode = READY_MANUAL;
+      tick();
+      tr_out_ready_set = 1'b0;
+      while (!(tr_out_valid && tro_index == 2)) tick();
+      wait_clk($urandom_range(40, 8));
+      snapshot(ADDR_LATENCY, data, err);
+      if (err || data == 0 || data > LATENCY_LIMIT) begin
+        report_error($sformatf("LATENCY reads %0d (PSLVERR %0d) while g(0) of round 2 waits", data, err));
+      end
+      snapshot(ADDR_CYCLES, held_cycles, err);
+      wait_clk($urandom_range(60, 10));
+      snapshot(ADDR_CYCLES, data, err);
+      if (err || data != held_cycles) begin
+        report_error($sformatf("CYCLES went from %0d to %0d while g(0) of round 2 waited on tr_out_ready",
+                               held_cycles, data));
+      end
+      if (tro_index != 2 || !tr_out_valid) report_error("g(0) of round 2 not held under back-pressure");
+      core_reset_pulse(RESET_MIN_NS);
+      wait_core_ready();
+      tro_mode = READY_ALWAYS;
+      check_idle_status(32'hFF, "after a reset while g(0) of round 2 waited");
+      snapshot(ADDR_LATENCY, data, err);
+      if (err || data != 0) report_error($sformatf("LATENCY %0d after a reset under a held g(0)", data));
+      snapshot(ADDR_CYCLES, data, err);
+      if (err || data != 0) report_error($sformatf("CYCLES %0d after a reset under a held g(0)", data));
+      command_start(code);
+
       // reload, rerun, compare
       load_case_tables();
       start_slice(1'b1);
@@ -1200,6 +1258,19 @@ module moguer_sce_tb;
       join_none
       wait_slice_end();
       check_figures(cycles, latency);
+
+      // the same slice with no reset before it, tables kept
+      start_slice(1'b1);
+      epoch = core_epoch;
+      fork
+        serve_challenges(epoch);
+      join_none
+      wait_slice_end();
+      check_figures(cycles_again, latency_again);
+      if (latency != latency_again || cycles != cycles_again) begin
+        report_error($sformatf("LATENCY %0d and CYCLES %0d after the reset under a held g(0), %0d and %0d without",
+                               latency, cycles, latency_again, cycles_again));
+      end
 
       // handshake length, from a snapshot read under the same handshake
       wait_pclk(1);
@@ -1257,6 +1328,27 @@ module moguer_sce_tb;
       end
       info({"START under a core reset, by cycle (A accepted, R aborted): ", outcomes});
 
+      // commands and snapshots while the core is held in reset
+      core_reset_fall();
+      wait_pclk(8);
+      read_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS.CORE_RESET while the core is held in reset");
+      apb_command(ADDR_LOAD, (4 << 16) | COLEQ, code);
+      if (code != CORE_RESET) report_error($sformatf("LOAD in a core reset: verdict %s", verdict_name(code)));
+      check_flags(code, BIT_REFUSED, "LOAD in a core reset");
+      apb_command(ADDR_START, 0, code);
+      if (code != CORE_RESET) report_error($sformatf("START in a core reset: verdict %s", verdict_name(code)));
+      check_flags(code, BIT_REFUSED, "START in a core reset");
+      foreach (SNAPSHOT_ADDRESSES[i]) begin
+        snapshot(SNAPSHOT_ADDRESSES[i], data, err);
+        if (!err || data != 0) begin
+          report_error($sformatf("snapshot of 0x%03h in a core reset: PSLVERR %0d, data %0d",
+                                 SNAPSHOT_ADDRESSES[i], err, data));
+        end
+      end
+      rst_n_set = 1'b1;
+      wait_core_ready();
+      check_idle_status(32'h3FF, "after commands in a core reset");
+
       // pk, tr_in and APB in the first cycle after the reset ends
       for (int n = 0; n < 1024; n++) pk_beats[n] = case_store[n];
       core_reset_fall();
@@ -1288,6 +1380,9 @@ module moguer_sce_tb;
     static task automatic command_load_free(input int target, input int count, output int code);
       pk_allow_beats = count;
       pk_lock_watch  = 1'b0;
+      pk_load_target = target;
+      pk_load_beats  = count;
+      pk_ready_seen  = 1'b0;
       apb_command(ADDR_LOAD, (count << 16) | target, code);
     endtask
 
@@ -1725,8 +1820,15 @@ module moguer_sce_tb;
       pk_pause_at = 10;
       wait_stream(10, "store load");
       wait_clk(4);
+      check_idle_status(32'hFF, "STATUS during a store load");
       command_load(COLEQ, 4, code);
+      command_load(ROWEQ, 0, code);
       command_start(code);
+
+      // a gap in pk_valid just before the last beat
+      pk_pause_at = 1023;
+      wait_stream(1023, "store load");
+      wait_clk(3);
       pk_pause_at = -1;
       wait_stream(1024, "store load");
       finish_load(STORE, 1024);
@@ -1766,6 +1868,16 @@ module moguer_sce_tb;
         check_idle_status(32'hFF, "STATUS after a prefix load in error");
         wait_clk(200);
         check_idle_status(32'hFF, "STATUS 200 cycles after the refused STARTs");
+      end
+
+      // refused STARTs leave the last slice's figures
+      snapshot(ADDR_CYCLES, data, err);
+      if (err || data != cycles) begin
+        report_error($sformatf("CYCLES reads %0d after refused STARTs, %0d before", data, cycles));
+      end
+      snapshot(ADDR_LATENCY, data, err);
+      if (err || data != latency) begin
+        report_error($sformatf("LATENCY reads %0d after refused STARTs, %0d before", data, latency));
       end
     endtask
 
@@ -1946,6 +2058,7 @@ module moguer_sce_tb;
       round_waiting  = 1'b0;
       pk_allow_beats = 0;
       pk_lock_watch  = 1'b0;
+      pk_ready_seen  = 1'b0;
     end
     if (!settled) exp_dropped = 0;
 
@@ -1971,6 +2084,16 @@ module moguer_sce_tb;
         end
       end
       if (pk_lock_watch && pk_first_ready == 0) pk_first_ready = clk_edge;
+    end
+
+    // store, column-eq and row-eq loads take a beat every cycle once started
+    if (settled && pk_allow_beats > 0 && pk_load_target != PREFIX) begin
+      if (pk_ready_seen && !s_pk_ready && !Bench::lock_now()) begin
+        Bench::report_error($sformatf(
+          "pk_ready low at edge %0d in a target %0d load after %0d of %0d beats (pk_valid %0d)",
+          clk_edge, pk_load_target, pk_load_beats - pk_allow_beats, pk_load_beats, s_pk_valid));
+      end
+      if (s_pk_ready) pk_ready_seen = 1'b1;
     end
     if (s_pk_valid && s_pk_ready && settled) begin
       if (pk_allow_beats > 0) pk_allow_beats--;
@@ -2088,7 +2211,7 @@ module moguer_sce_tb;
       "values":     limit_us = 250;
       "stalls":     limit_us = 300;
       "loadlock":   limit_us = 250;
-      "core_reset": limit_us = 300;
+      "core_reset": limit_us = 400;
       "apb_reset":  limit_us = 150;
       "resets":     limit_us = 250;
       "status":     limit_us = 150;
