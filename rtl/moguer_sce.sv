@@ -77,6 +77,7 @@ module moguer_sce (
   // The arithmetic datapath is clocked only while a slice runs, and during
   // reset so that its synchronous resets take effect.
   logic busy;
+  logic busy_status;
   logic datapath_clock;
 
   sce_clock_gate u_datapath_clock_gate (
@@ -147,7 +148,7 @@ module moguer_sce (
     .reply_cycles      (reply_cycles),
     .reply_dropped     (reply_dropped),
     .core_in_reset_p   (core_in_reset_p),
-    .core_busy         (busy),
+    .core_busy         (busy_status),
     .core_loading      (load_active),
     .core_valid        (target_valid),
     .core_offset_error (offset_error)
@@ -293,6 +294,7 @@ module moguer_sce (
     .offset_error    (offset_error),
     .prefix_beats    (prefix_beats),
     .busy            (busy),
+    .busy_status     (busy_status),
     .walk_start      (walk_start),
     .slice_columns   (slice_columns),
     .pair_pop        (pair_pop),

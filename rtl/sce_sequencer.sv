@@ -30,6 +30,7 @@ module sce_sequencer (
 
   // status
   output logic        busy,
+  output logic        busy_status,
 
   // translator
   output logic        walk_start,
@@ -434,6 +435,15 @@ module sce_sequencer (
 
   assign lock = {4{locked}};
   assign busy = running;
+
+  // BUSY crosses to the APB side from one flop, never from the state decode
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy_status <= 1'b0;
+    end else begin
+      busy_status <= running;
+    end
+  end
 
   // ==========================================================================
   // Transcript beats
