@@ -92,3 +92,76 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched into eight chains after the floorplan; scan_out is tied low in the RTL"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["pk_data[31]", "pk_data[63]", "pk_data[95]", "pk_data[127]",
+          "tr_in_data[31]", "tr_in_data[63]", "tr_in_data[95]", "tr_in_data[127]"]
+reason = "bit 31 of every received field lane is ignored, as the interface specifies"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]",
+          "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[27]", "apb_pwdata[28]",
+          "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field lies in these bits; they are ignored on write"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.u_sync.first_stage"]
+modes  = ["func"]
+reason = "the core reset pin is asynchronous and goes only into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.u_sync.first_stage"]
+modes  = ["func"]
+reason = "the APB reset pin is asynchronous and goes only into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "in scan shift both reset synchronizers run on clk and the resets are held inactive"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_apb_reset_sync.u_sync.second_stage", "u_core_reset_sync.u_sync.second_stage"]
+reason = "each domain's synchronized reset is passed to the other domain through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cmd_handshake.request", "u_cmd_handshake.acknowledge"]
+reason = "four-phase command handshake: request and acknowledge each cross through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sequencer.busy_status", "u_load_unit.load_active", "u_load_unit.offset_error", "u_load_unit.target_valid"]
+reason = "single-bit status from core flops into the APB side's synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cmd_handshake.held_op", "u_cmd_handshake.held_target", "u_cmd_handshake.held_beats", "u_cmd_handshake.held_columns"]
+reason = "command fields held from the request's rise until the acknowledge; sampled after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cmd_handshake.answer_verdict", "u_cmd_handshake.answer_latency", "u_cmd_handshake.answer_cycles", "u_cmd_handshake.answer_dropped"]
+reason = "verdict and snapshot held from the acknowledge's rise; sampled after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_apb_regs.apb_prdata"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "a scan chain may end on an APB register; scan_out carries data only in shift, where every chain runs on clk"
