@@ -196,6 +196,47 @@ test-reset-x:
 	$(call expect_failures,$(CHECK_RESET),tests/cases/reset_x_bad,$(CHECKS)/reset_x,test-reset-x)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's timing view is written in a session of its own, since a
+# session with several corners gives every view the slow clock-to-output.
+VIEW_DIR     := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+
+.PHONY: handoff
+handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEW_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	   VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
+	     || { tail -n 30 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	   echo "handoff: moguer_sce_$$corner.lib"; \
+	 done
+	@ls $(VIEW_DIR)
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from a clean checkout to GDS, the sign-off command, and the
+# project's own checks on every netlist. A failing own check is reported
+# and the rest still run, so one pass shows every miss.
+LIST_NETLISTS = $(SYNTH)/$(TOP).synth.v $(FLOW_DIR)/5_scan_stitch.v $(FLOW_DIR)/7_clock_tree.v \
+                $(FLOW_DIR)/9_detail_route.v $(FLOW_DIR)/final.v
+
+.PHONY: signoff
+signoff: synth gds handoff
+	@status=0; \
+	 signoff run signoff/moguer_sce.toml || status=1; \
+	 for netlist in $(LIST_NETLISTS); do \
+	   $(MAKE) --no-print-directory check-list NETLIST=$$netlist || status=1; \
+	 done; \
+	 $(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	 $(MAKE) --no-print-directory check-reset-x RESET_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	 $(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(FLOW_DIR)/final.def || status=1; \
+	 exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

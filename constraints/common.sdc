@@ -41,7 +41,11 @@ set scan_outputs [get_ports scan_out*]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views for integration are written without the driver, since the
+# chip's own driver is timed at the top.
+if {![info exists ::views_without_driver]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 set_load 4  $pk_outputs
 set_load 10 $tr_outputs

@@ -35,6 +35,8 @@ export PLACE_SITE            = asap7sc7p5t
 export MACRO_CHANNEL         = 12.0
 export MACRO_HALO_X          = 1.5
 export MACRO_HALO_Y          = 1.08
+# Least gap between the two macros of a pair, in um
+export MACRO_PAIR_GAP        = 0.072
 export CHANNEL_MOUTH         = 4.0
 
 # Pins and routing layers, lengths in um
@@ -79,6 +81,7 @@ export SCAN_AVOID_LAST       = sync
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.62
+export PORT_BUFFER           = BUFx4_ASAP7_75t_R
 # Repair margins in percent of the limits, setup margin in ps
 export REPAIR_SLEW_MARGIN    = 10
 export REPAIR_CAP_MARGIN     = 10
@@ -86,7 +89,82 @@ export REPAIR_SETUP_MARGIN   = 0
 export REPORT_PATHS          = 10
 
 # ----------------------------------------------------------------------------
+# Corners and modes, from the clock tree on
+# ----------------------------------------------------------------------------
+
+export FLOW_CORNERS          = SS FF TT
+export SHIFT_SDC             = constraints/shift.sdc
+export FLOW_MODES            = func $(FLOW_SDC) shift $(SHIFT_SDC)
+# Scene, mode and corner; setup closes at SS, hold at FF and clock slew is
+# judged at TT
+export FLOW_SCENES           = func_ss func SS  func_ff func FF  func_tt func TT  shift_ss shift SS  shift_ff shift FF
+export SETUP_SCENE           = func_ss
+export TYPICAL_SCENE         = func_tt
+export HOLD_SCENES           = func_ff shift_ff
+# Scenes of the clock figures in the stage reports, and the ports whose
+# registers each clock's port skew covers
+export REPORT_SCENES         = func_ss func_ff func_tt
+export CLOCK_PORTS           = clk {pk_* tr_*} pclk {apb_*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export CTS_BUFFERS           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER       = BUFx24_ASAP7_75t_L
+export MACRO_CLOCK_PIN       = clk
+# Skew and register clock slew in ps at SS
+export CTS_MAX_SKEW          = 25
+export CTS_MAX_SLEW          = 50
+export CTS_WIRE_LAYER        = M5
+# Nets of the tree above the leaves, and their width and spacing in um. M6
+# and M7 take only the widths of their width table (0.032, 0.16, 0.288 um
+# and up), so the trunk takes 0.16 um, the first above the least, with the
+# spacing of wide metal.
+export CLOCK_TRUNK_LAYERS    = M6-M7
+export CLOCK_TRUNK_WIDTH     = 0.160
+export CLOCK_TRUNK_SPACING   = 0.072
+# Repair margins in ps
+export CTS_SETUP_MARGIN      = 5
+export HOLD_MARGIN           = 15
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks kept back for detailed routing
+export ROUTE_ADJUSTMENT      = 0.25
+export ROUTE_SETUP_MARGIN    = 5
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# Repair margins in ps on extracted wires
+export ROUTED_SETUP_MARGIN   = 10
+export ROUTED_HOLD_MARGIN    = 10
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# Every flavour, since a gap takes the implant of the cells beside it
+# Decaps fill the wide gaps first: a million one-site fillers made the
+# final database and GDS several times larger than the cells' own.
+export FILL_CELLS            = $(foreach flavour,R L SL,DECAPx10_ASAP7_75t_$(flavour) DECAPx6_ASAP7_75t_$(flavour) \
+                                 DECAPx4_ASAP7_75t_$(flavour) DECAPx2_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) \
+                                 FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
+export GDS_TECH              = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_CELLS             = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+# The kit's fakeram macros have no layout
+export GDS_ALLOW_EMPTY       = fakeram.*
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 
+# Width in pixels, and the layers whose wires are drawn (none: density)
 export PICTURE_WIDTH         = 1000
+export PICTURE_LAYERS        = none
+export ROUTED_PICTURE_WIDTH  = 800
+export ROUTED_PICTURE_LAYERS = M2 M3 M4 M5 M6 M7

@@ -18,6 +18,13 @@ proc report_slack {step} {
 # Electrical repair
 # ----------------------------------------------------------------------------
 
+# Sign-off wants a buffer between every port that switches and its logic.
+# The port buffers leave out inputs under case analysis, so the scan enable,
+# which switches in shift, gets its own.
+buffer_ports -buffer_cell [setting PORT_BUFFER]
+insert_buffer -net [setting SCAN_ENABLE] -buffer_cell [setting PORT_BUFFER] \
+    -buffer_name scan_enable_port -net_name scan_enable_port
+
 estimate_parasitics -placement
 repair_design -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN]
 detailed_placement

@@ -129,7 +129,10 @@ set x [expr {$x + [$core xMin]}]
 set y [$core yMin]
 
 # The first macro of a pair keeps its pins on the west face, the second is
-# mirrored so that its pins face east.
+# mirrored so that its pins face east. The macros' M4 blockages reach their
+# edges and count as wide metal, so the two stand at least the wide-metal
+# spacing apart.
+set pair_gap [expr {round([setting MACRO_PAIR_GAP] * $dbu)}]
 set channels {}
 set pair_number 0
 foreach pair $pairs {
@@ -143,7 +146,7 @@ foreach pair $pairs {
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
         set east_edge [expr {$x + [[$inst getMaster] getWidth]}]
-        set x [expr {[$core xMin] + [snap_up [expr {$east_edge - [$core xMin]}] $site_width]}]
+        set x [expr {[$core xMin] + [snap_up [expr {$east_edge + $pair_gap - [$core xMin]}] $site_width]}]
         set orientation MY
     }
     incr pair_number

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk  Floorplan, grid, scan and placement stages
+# flow.mk  Layout stages from floorplan to GDS
 # ----------------------------------------------------------------------------
 
 include flow/config.mk
@@ -44,7 +44,7 @@ $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def &: $(FLOW_DIR)/$(1).sig | $(if $(5),$(
 endef
 
 FLOORPLAN_SETTINGS = DESIGN_TOP TIMING_CORNER MACRO_MASTERS START_CELL_AREA DIE_WIDTH DIE_HEIGHT CORE_MARGIN PLACE_SITE \
-                     MACRO_CHANNEL MACRO_HALO_X MACRO_HALO_Y CHANNEL_MOUTH \
+                     MACRO_CHANNEL MACRO_PAIR_GAP MACRO_HALO_X MACRO_HALO_Y CHANNEL_MOUTH \
                      PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL PIN_CORNER_AVOIDANCE \
                      TRANSCRIPT_PIN_SPAN WEST_PIN_CLEARANCE TAP_CELL TAP_DISTANCE
 GRID_SETTINGS      = GRID_PIN_LAYER GRID_STRAPS GRID_MACRO_STRAPS GRID_CUT_PITCH_M6_M7 GRID_CUT_PITCH_M8_M9 \
@@ -52,7 +52,7 @@ GRID_SETTINGS      = GRID_PIN_LAYER GRID_STRAPS GRID_MACRO_STRAPS GRID_CUT_PITCH
 SWAP_SETTINGS      = SCAN_ENABLE
 STITCH_SETTINGS    = SCAN_CHAINS SCAN_IN SCAN_OUT SCAN_AVOID_LAST
 PLACE_SETTINGS     = PLACE_DENSITY MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER
-REPAIR_SETTINGS    = REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_SETUP_MARGIN REPORT_PATHS
+REPAIR_SETTINGS    = PORT_BUFFER SCAN_ENABLE REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_SETUP_MARGIN REPORT_PATHS
 
 $(eval $(call flow_stage,1_floorplan,floorplan,$(SYNTH_NETLIST) $(FLOW_SDC) $(OUTLINE_FILE) $(FLOW_VIEWS),$(FLOORPLAN_SETTINGS),))
 $(eval $(call flow_stage,2_grid,power_grid,,$(GRID_SETTINGS),1_floorplan))
@@ -60,6 +60,50 @@ $(eval $(call flow_stage,3_scan_swap,scan_swap,,$(SWAP_SETTINGS),2_grid))
 $(eval $(call flow_stage,4_global_place,global_place,$(FLOW_SDC),$(PLACE_SETTINGS),3_scan_swap))
 $(eval $(call flow_stage,5_scan_stitch,scan_stitch,,$(STITCH_SETTINGS),4_global_place))
 $(eval $(call flow_stage,6_detail_place,detail_place,$(FLOW_SDC),$(PLACE_SETTINGS) $(REPAIR_SETTINGS),5_scan_stitch))
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing stages
+# ----------------------------------------------------------------------------
+
+SCENE_SETTINGS     = FLOW_CORNERS FLOW_MODES FLOW_SCENES SETUP_SCENE TYPICAL_SCENE HOLD_SCENES REPORT_SCENES CLOCK_PORTS \
+                     REPORT_PATHS MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER MACRO_MASTERS SCAN_ENABLE
+CTS_SETTINGS       = CTS_BUFFERS CTS_ROOT_BUFFER MACRO_CLOCK_PIN CTS_MAX_SKEW CTS_MAX_SLEW CTS_WIRE_LAYER \
+                     CLOCK_TRUNK_LAYERS CLOCK_TRUNK_WIDTH CLOCK_TRUNK_SPACING CTS_SETUP_MARGIN HOLD_MARGIN
+
+# Every corner's Liberty and every mode's constraints time the stages from
+# the clock tree on.
+SCENE_VIEWS        = $(sort $(foreach corner,$(FLOW_CORNERS),$(wildcard $(KIT_DIR)/lib/*_$(corner)_*.lib $(KIT_DIR)/lib/*_$(corner)_*.lib.gz)))
+SCENE_SDC          = $(FLOW_SDC) $(SHIFT_SDC) constraints/common.sdc /opt/signoff/sdc.tcl
+SCENE_INPUTS       = flow/scenes.tcl $(SCENE_VIEWS) $(SCENE_SDC)
+EXTRACTION_RULES   = $(PLATFORM_DIR)/rcx_patterns.rules
+
+GROUTE_SETTINGS    = CLOCK_TRUNK_LAYERS ROUTE_ADJUSTMENT REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ROUTE_SETUP_MARGIN HOLD_MARGIN
+DROUTE_SETTINGS    = CLOCK_TRUNK_LAYERS ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN
+FINISH_SETTINGS    = FILL_CELLS
+
+$(eval $(call flow_stage,7_clock_tree,cts,$(SCENE_INPUTS),$(SCENE_SETTINGS) $(CTS_SETTINGS),6_detail_place))
+$(eval $(call flow_stage,8_global_route,global_route,$(SCENE_INPUTS),$(SCENE_SETTINGS) $(GROUTE_SETTINGS),7_clock_tree))
+$(eval $(call flow_stage,9_detail_route,detail_route,$(SCENE_INPUTS) $(EXTRACTION_RULES),$(SCENE_SETTINGS) $(DROUTE_SETTINGS),8_global_route))
+$(eval $(call flow_stage,10_finish,finish,$(SCENE_INPUTS) $(EXTRACTION_RULES),$(SCENE_SETTINGS) $(FINISH_SETTINGS),9_detail_route))
+
+# The finish stage writes the final views beside its own.
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/10_finish.odb ;
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The DEF is streamed with the same LEF views that the layout was made with.
+GDS_LEFS = $(abspath $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach flavour,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)) \
+           $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py $(GDS_CELLS) $(GDS_TECH)
+	klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_out=$@ -rd tech=$(GDS_TECH) \
+	  -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd top=$(DESIGN_TOP) \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(FLOW_DIR)/final_gds.log 2>&1 \
+	  || { cat $(FLOW_DIR)/final_gds.log; exit 1; }
+	@grep -h '^merge_gds' $(FLOW_DIR)/final_gds.log
 
 $(FLOW_DIR):
 	@mkdir -p $@
@@ -70,11 +114,16 @@ FORCE:
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan grid place flow-ci outline check-floorplan check-floorplan-bad flow-guards layout-picture flow-times
+.PHONY: floorplan grid place clock-tree global-route detail-route finish gds flow-ci outline check-floorplan check-floorplan-bad flow-guards layout-picture flow-times
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 grid: $(FLOW_DIR)/2_grid.odb
 place: $(FLOW_DIR)/6_detail_place.odb
+clock-tree: $(FLOW_DIR)/7_clock_tree.odb
+global-route: $(FLOW_DIR)/8_global_route.odb
+detail-route: $(FLOW_DIR)/9_detail_route.odb
+finish: $(FLOW_DIR)/final.def
+gds: $(FLOW_DIR)/final.gds
 
 flow-ci: place check-floorplan check-floorplan-bad flow-guards flow-times
 
@@ -144,7 +193,11 @@ flow-guards:
 # Picture
 # ----------------------------------------------------------------------------
 
-layout-picture: doc/layout_placed.png
+layout-picture: doc/layout_placed.png doc/layout.png
 
 doc/layout_placed.png: $(FLOW_DIR)/6_detail_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) $(OPENROAD) -gui flow/picture.tcl
+
+doc/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) \
+	  PICTURE_LAYERS="$(ROUTED_PICTURE_LAYERS)" $(OPENROAD) -gui flow/picture.tcl

@@ -201,7 +201,8 @@ foreach entry $row opens_pair $pairing {
         }
     } else {
         set expected MY
-        if {$gap > 0.1} {
+        # The pair gap is M4's wide-metal spacing, 0.072 um, snapped up to the site grid.
+        if {$gap > 0.13} {
             lappend faults [format "%s stands %.2f um off its pair" [$inst getName] $gap]
         }
     }

@@ -36,7 +36,7 @@ signoff_step() {
 }
 
 # Function checks of the RTL run beside the layout chain.
-step signoff_function signoff_step --only lock,design,bench,mutants &
+step signoff_function signoff_step --only lock,design,bench,coverage,mutants &
 function_job=$!
 
 step model_self_test python3 model/sce_model.py --self-test
