@@ -332,9 +332,16 @@ only. The grid straps M1 rails on M5 and M6, with M7, M8 and M9 above, and
 the block's supply pins are M9 straps.
 
 clk enters on the west edge and runs as a buffered trunk along the strip
-at mid-height on M6 and M7 with a double-width rule, feeding leaf
-clusters. The SRAM clock pins hang on the register tree. pclk has a small
-tree at the west end.
+at mid-height on M6 and M7 with a wide rule, feeding leaf clusters. M6 and
+M7 allow only widths of 0.032, 0.16, 0.288, 0.416 and 0.544 um, so the
+rule is 0.16 um wide with 0.072 um spacing; a rule of twice the least
+width would be routed almost all as taper. Each SRAM clock pin has a
+buffer of its own beside it, fed from the net above the nearest leaf of
+the register tree, so the macro is clocked with that leaf's registers.
+pclk has a small tree at the west end, below the clock mux.
+
+The two macros of a back-to-back pair stand 0.072 um apart, since their M4
+blockages reach their edges and count as wide metal.
 
 7 Budgets
 =========
