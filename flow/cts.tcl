@@ -46,7 +46,9 @@ proc walk_tree {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { continue }
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|ICG|AO22)} [[$inst getMaster] getName]]} {
+        # The walk stays on the macro's own clock net: a clock gate or the
+        # clock mux starts another clock, whose leaves must not feed it.
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     walk_tree [$output getNet]
@@ -73,8 +75,8 @@ proc pin_center {iterm} {
 # ----------------------------------------------------------------------------
 
 # Each macro gets a buffer of its own beside its clock pin, driven from the
-# net that feeds the nearest leaf buffer of its tree (gated or free), so that
-# it is clocked with the registers of that leaf and loads none of them.
+# net that feeds the nearest leaf buffer of its own clock's tree, so that it
+# is clocked with the registers of that leaf and loads none of them.
 set leaves_of {}
 foreach {inst root} $macro_clocks {
     if {[dict exists $leaves_of $root]} { continue }

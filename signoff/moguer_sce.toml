@@ -161,7 +161,7 @@ reason = "verdict and snapshot held from the acknowledge's rise; sampled after t
 
 [[crossing]]
 scheme = "other"
-from   = ["u_apb_regs.apb_prdata"]
+from   = ["u_apb_regs.*", "u_cmd_handshake.*"]
 to     = ["scan_out"]
 modes  = ["func"]
-reason = "a scan chain may end on an APB register; scan_out carries data only in shift, where every chain runs on clk"
+reason = "a scan chain may end on an APB-domain register; scan_out carries data only in shift, where every chain runs on clk"
