@@ -49,6 +49,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # With scan_en held at 0 no scan input reaches an APB register's data, and
 # the chains through APB registers are timed in shift, where those
-# registers run on clk. Without this the crossing bound above would forbid
-# the hold delay that shift needs on the same scan_in paths.
-set_false_path -from [get_ports scan_in*] -to [get_clocks pclk]
+# registers run on clk. One APB period bounds these paths instead of one
+# core period, which left no room for the hold delay that shift needs.
+set_max_delay -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks pclk] $apb_period
