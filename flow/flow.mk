@@ -142,7 +142,7 @@ outline: $(SYNTH_NETLIST) | $(FLOW_DIR)
 FLOORPLAN_DEF ?= $(FLOW_DIR)/6_detail_place.def
 
 check-floorplan: $(FLOORPLAN_DEF)
-	CHECK_DEF=$(FLOORPLAN_DEF) $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DEF=$(FLOORPLAN_DEF) $(PNR) scripts/check_floorplan.tcl
 
 # Each case damages the placed layout or a setting, and names the item that
 # must fail; the target fails if the check passes or fails elsewhere.
@@ -154,7 +154,7 @@ check-floorplan-bad: $(FLOW_DIR)/6_detail_place.def
 	   item=$$(sed -n 's/^# fails: //p' $$case); \
 	   log=$(FLOW_DIR)/check_floorplan_$$name.log; \
 	   if CHECK_DEF=$(FLOW_DIR)/6_detail_place.def CHECK_CASE=$$case \
-	      $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	      $(PNR) scripts/check_floorplan.tcl > $$log 2>&1; then \
 	     echo "check-floorplan-bad: $$name passed the check"; exit 1; \
 	   fi; \
 	   verdict=$$(grep -h '^floorplan check: FAIL' $$log); \

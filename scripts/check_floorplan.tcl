@@ -113,9 +113,11 @@ foreach inst $macros {
     set master [$inst getMaster]
     set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+# Fill and decap cells take no part in utilization
 set cell_area 0.0
 foreach inst $cells {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} { continue }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set start [expr {100.0 * ([setting START_CELL_AREA] + $macro_area) / $core_area}]
@@ -403,7 +405,10 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} { continue }
     set wire [$net getWire]
     if {$wire eq "NULL"} { continue }
-    foreach shape [$wire getShapes] {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
         if {[$shape isVia]} { continue }
         if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
             lappend faults "[$net getName] is routed on [[$shape getTechLayer] getName]"
