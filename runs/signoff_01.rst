@@ -73,9 +73,16 @@ Die, core                      625.05 x 125.01 um, 620.73 x 120.69 um
 2 Own checks
 ============
 
-The approved-list check passed on the synthesized (5.3 % SLVT),
-scan-inserted (4.0 %), post-tree (3.9 %) and post-route (4.3 %)
-netlists, with no cell outside the list. The checks on the final netlist
-(list, scan shift, reset), and the floorplan check on the final layout,
-were still running when this record was written and are not reported
-here.
+The approved-list check passed on all five netlists, with no cell outside
+the list: synthesized (5.3 % SLVT), scan-inserted (4.0 %), post-tree
+(3.9 %), post-route (4.3 %) and final (3.7 %). The scan shift simulation
+on the final netlist passed through all eight chains (10,134 of 10,134
+flops in chains of 1,266 and 1,267). The reset check passed on the RTL
+and on the final netlist.
+
+The floorplan check first stopped on the final layout, at the routed
+wire shapes, and counted decap and filler cells as utilization (95.2 %).
+After the fix in the commit that follows this run it passed on the same
+layout: start utilization 51.82 %, placed 54.68 %, macros, keep-outs,
+pins, layers and chains in order. The six bad cases still fail on their
+own items.
