@@ -113,7 +113,7 @@ proc port_registers {ports scene} {
     return [lsort -unique $names]
 }
 
-# Clock arrivals are the sign-off helper's, midway between early and late at
+# Clock arrivals are those of the sign-off command's constraint procedures, midway between early and late at
 # the rising-edge registers, so that derates do not count as skew.
 proc clock_figures {clock ports} {
     set arrivals [::clock_arrival::sinks $clock]
