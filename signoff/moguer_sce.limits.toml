@@ -70,3 +70,9 @@ max = 84000
 [[goal]]
 figure = "bench_max_eval_latency"
 max = 24
+
+# outline fixed at RTL freeze: die 625.05 x 125.01 um, 5:1 at 52% start utilization
+[[goal]]
+figure = "die_area_um2"
+min = 78130
+max = 78145
