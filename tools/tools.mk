@@ -13,6 +13,7 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -n 1; eqcheck --version 2
 # ----------------------------------------------------------------------------
 
 PNR = laypnr -exit -no_splash -threads $(FLOW_THREADS)
+export PNR_HOOKS = tools/pnr_hooks.tcl
 
 # ----------------------------------------------------------------------------
 # Synthesis
