@@ -11,6 +11,9 @@ proc setting {name} {
     return $::env($name)
 }
 
+# Steps that the place-and-route tool serves with commands of its own
+source [setting PNR_HOOKS]
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------

@@ -145,6 +145,27 @@ export ROUTED_SETUP_MARGIN   = 10
 export ROUTED_HOLD_MARGIN    = 10
 
 # ----------------------------------------------------------------------------
+# ECO on the routed design
+# ----------------------------------------------------------------------------
+
+# Margins in ps on the sign-off extraction. Hold keeps 5 ps at sign-off,
+# the 4 to 6 ps by which flat chip timing reads hold inside a block worse
+# than the block alone, and the 4 ps by which the repair's new wires read
+# worse once routed and extracted than on their global routes.
+export ECO_HOLD_MARGIN       = 16
+export ECO_SETUP_MARGIN      = 50
+# Clock balance on the sign-off extraction: each clock and the output pin of
+# its first buffer, the delay cell and the rounds. A subtree of at least so
+# many registers whose mean arrival is early by more than the limit is
+# delayed to the aim below the clock's mean, in ps.
+export ECO_CLOCK_ROOTS           = clk clkbuf_0_clk/Y
+export ECO_CLOCK_DELAY_CELL      = BUFx4_ASAP7_75t_L
+export ECO_CLOCK_ROUNDS          = 4
+export ECO_CLOCK_LEAST_REGISTERS = 50
+export ECO_CLOCK_LIMIT           = 15
+export ECO_CLOCK_AIM             = 5
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 
@@ -168,3 +189,6 @@ export PICTURE_WIDTH         = 1000
 export PICTURE_LAYERS        = none
 export ROUTED_PICTURE_WIDTH  = 800
 export ROUTED_PICTURE_LAYERS = M2 M3 M4 M5 M6 M7
+# Floorplan picture: width in pixels and the drawn size of a pin in um
+export FLOORPLAN_PICTURE_WIDTH = 1200
+export FLOORPLAN_PIN_SIZE      = 2.0

@@ -21,22 +21,19 @@ set stage [setting STAGE]
 # ASAP7's technology LEF has no antenna rules, so the router cures none.
 detailed_route -output_drc $dir/${stage}_drc.rpt -verbose 1
 set ::route_violations [violation_count $dir/${stage}_drc.rpt]
-check_wiring
+count_wiring_faults
 
 set rules [setting PLATFORM_DIR]/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules -for_timing
+extract_for_timing $rules
 report_stage ${stage}_extracted
 
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-repair_routed_timing -setup_margin [setting ROUTED_SETUP_MARGIN] -hold_margin [setting ROUTED_HOLD_MARGIN] \
-    -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $dir/${stage}_drc.rpt]
+repair_routed [setting ROUTED_SETUP_MARGIN] [setting ROUTED_HOLD_MARGIN] $rules $dir/${stage}_drc.rpt
 
-# Extraction drops the router's patches, so the routes are mended and
-# counted again before the database is written.
-finish_route
+# The routes are counted again before the database is written.
 detailed_route -check_only -output_drc $dir/${stage}_drc.rpt
 set ::route_violations [violation_count $dir/${stage}_drc.rpt]
 
@@ -44,5 +41,5 @@ connect_supplies
 check_supply_pins
 
 save_stage $stage
-extract_parasitics -ext_model_file $rules -for_timing
+extract_for_timing $rules
 report_stage $stage

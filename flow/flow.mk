@@ -28,7 +28,7 @@ FLOW_VIEWS = $(sort $(wildcard $(KIT_DIR)/lef/*.lef $(KIT_DIR)/lib/*_$(TIMING_CO
 # hash changes, so make redoes a stage on a change of content, never of date.
 #   $(1) stage  $(2) script  $(3) input files  $(4) settings  $(5) stage before
 define flow_stage
-$(FLOW_DIR)/$(1).sig: flow/$(2).tcl flow/common.tcl $(3) $(if $(5),$(FLOW_DIR)/$(5).sig) FORCE | $(FLOW_DIR)
+$(FLOW_DIR)/$(1).sig: flow/$(2).tcl flow/common.tcl $(PNR_HOOKS) $(3) $(if $(5),$(FLOW_DIR)/$(5).sig) FORCE | $(FLOW_DIR)
 	@{ sha256sum $$(filter-out FORCE,$$^); \
 	   printf '%s\n' $(foreach setting,FLOW_THREADS $(4),'$(setting)=$($(setting))'); } \
 	   | sha256sum > $$@.new
@@ -79,15 +79,48 @@ EXTRACTION_RULES   = $(PLATFORM_DIR)/rcx_patterns.rules
 
 GROUTE_SETTINGS    = CLOCK_TRUNK_LAYERS ROUTE_ADJUSTMENT REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ROUTE_SETUP_MARGIN HOLD_MARGIN
 DROUTE_SETTINGS    = CLOCK_TRUNK_LAYERS ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN
+ECO_SETTINGS       = CLOCK_TRUNK_LAYERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_ROOTS ECO_CLOCK_DELAY_CELL \
+                     ECO_CLOCK_ROUNDS ECO_CLOCK_LEAST_REGISTERS ECO_CLOCK_LIMIT ECO_CLOCK_AIM
 FINISH_SETTINGS    = FILL_CELLS
 
 $(eval $(call flow_stage,7_clock_tree,cts,$(SCENE_INPUTS),$(SCENE_SETTINGS) $(CTS_SETTINGS),6_detail_place))
 $(eval $(call flow_stage,8_global_route,global_route,$(SCENE_INPUTS),$(SCENE_SETTINGS) $(GROUTE_SETTINGS),7_clock_tree))
 $(eval $(call flow_stage,9_detail_route,detail_route,$(SCENE_INPUTS) $(EXTRACTION_RULES),$(SCENE_SETTINGS) $(DROUTE_SETTINGS),8_global_route))
-$(eval $(call flow_stage,10_finish,finish,$(SCENE_INPUTS) $(EXTRACTION_RULES),$(SCENE_SETTINGS) $(FINISH_SETTINGS),9_detail_route))
+$(eval $(call flow_stage,10_eco,eco,$(SCENE_INPUTS) $(FLOW_DIR)/9_detail_route.spef,$(SCENE_SETTINGS) $(ECO_SETTINGS),9_detail_route))
+$(eval $(call flow_stage,11_finish,finish,$(SCENE_INPUTS) $(FLOW_DIR)/10_eco.spef,$(SCENE_SETTINGS) $(FINISH_SETTINGS),10_eco))
 
 # The finish stage writes the final views beside its own.
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/10_finish.odb ;
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/11_finish.odb ;
+
+# ----------------------------------------------------------------------------
+# Parasitics of routed stages
+# ----------------------------------------------------------------------------
+
+# The open extractor reads a routed stage's DEF as sign-off does. Its
+# signature stands on the stage's own, so it is redone exactly when the
+# stage is.
+EXTRACT_LEFS = $(abspath $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach flavour,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)) \
+               $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+define extract_stage
+$(FLOW_DIR)/$(1).spef.sig: $(FLOW_DIR)/$(1).sig flow/extract.tcl $(EXTRACTION_RULES) $(PLATFORM_DIR)/setRC.tcl FORCE
+	@sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+
+$(FLOW_DIR)/$(1).spef: $(FLOW_DIR)/$(1).spef.sig | $(FLOW_DIR)/$(1).odb
+	@echo "flow: $(1) parasitics"
+	@EXTRACT_DEF=$(FLOW_DIR)/$(1).def EXTRACT_SPEF=$$@ EXTRACT_LEFS="$(EXTRACT_LEFS)" \
+	   $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/$(1)_extract.log 2>&1 \
+	   || { rm -f $$@; tail -n 20 $(FLOW_DIR)/$(1)_extract.log; echo "flow: $(1) parasitics failed"; exit 1; }
+endef
+
+$(eval $(call extract_stage,9_detail_route))
+$(eval $(call extract_stage,10_eco))
+$(eval $(call extract_stage,11_finish))
+
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/11_finish.spef
+	cp $< $@
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -114,7 +147,7 @@ FORCE:
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan grid place clock-tree global-route detail-route finish gds flow-ci outline check-floorplan check-floorplan-bad flow-guards layout-picture flow-times
+.PHONY: floorplan grid place clock-tree global-route detail-route eco finish gds flow-ci outline check-floorplan check-floorplan-bad flow-guards layout-picture flow-times
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 grid: $(FLOW_DIR)/2_grid.odb
@@ -122,6 +155,7 @@ place: $(FLOW_DIR)/6_detail_place.odb
 clock-tree: $(FLOW_DIR)/7_clock_tree.odb
 global-route: $(FLOW_DIR)/8_global_route.odb
 detail-route: $(FLOW_DIR)/9_detail_route.odb
+eco: $(FLOW_DIR)/10_eco.odb
 finish: $(FLOW_DIR)/final.def
 gds: $(FLOW_DIR)/final.gds
 
@@ -141,7 +175,9 @@ outline: $(SYNTH_NETLIST) | $(FLOW_DIR)
 
 FLOORPLAN_DEF ?= $(FLOW_DIR)/6_detail_place.def
 
-check-floorplan: $(FLOORPLAN_DEF)
+# The layout is judged as it stands: callers build it first, so that the
+# check never reruns a stage whose signature has moved.
+check-floorplan:
 	CHECK_DEF=$(FLOORPLAN_DEF) $(PNR) scripts/check_floorplan.tcl
 
 # Each case damages the placed layout or a setting, and names the item that
@@ -193,7 +229,13 @@ flow-guards:
 # Picture
 # ----------------------------------------------------------------------------
 
-layout-picture: doc/layout_placed.png doc/layout.png
+layout-picture: doc/layout_placed.png doc/layout.png doc/floorplan.png
+
+# Macros, the logic band and the signal pins of the final layout, legible
+# at the README's size
+doc/floorplan.png: $(FLOW_DIR)/final.def flow/picture_floorplan.py
+	klayout -zz -r flow/picture_floorplan.py -rd def_file=$< -rd lefs="$(EXTRACT_LEFS)" -rd top=$(DESIGN_TOP) \
+	  -rd pin_um=$(FLOORPLAN_PIN_SIZE) -rd picture_width=$(FLOORPLAN_PICTURE_WIDTH) -rd picture_file=$@
 
 doc/layout_placed.png: $(FLOW_DIR)/6_detail_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) $(OPENROAD) -gui flow/picture.tcl

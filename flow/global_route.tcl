@@ -34,7 +34,7 @@ report_stage [setting STAGE]_routed
 
 # On global routes the leaves spread by about three times what the tree
 # builder foresaw from the placement, so the tree is evened out again.
-repair_clock_tree -max_skew [setting CTS_MAX_SKEW]
+even_clock_tree [setting CTS_MAX_SKEW]
 
 # ----------------------------------------------------------------------------
 # Repair
