@@ -165,3 +165,35 @@ from   = ["u_apb_regs.*", "u_cmd_handshake.*"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "a scan chain may end on an APB-domain register; scan_out carries data only in shift, where every chain runs on clk"
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "unapproved_cell"
+build   = "python3 tests/faults/unapproved_cell.py build/flow/final.v"
+command = "make check-list NETLIST=build/flow/final.v"
+says    = "instances outside the approved list"
+needs   = ["build/flow/final.v"]
+
+[[fault]]
+name    = "broken_scan_hop"
+build   = "python3 tests/faults/broken_scan_hop.py build/flow/final.v"
+command = "make check-scan-shift SCAN_NETLIST=build/flow/final.v"
+says    = "no scan input or scan output follows"
+needs   = ["build/flow/final.v"]
+
+[[fault]]
+name    = "unreset_valid"
+build   = "python3 tests/faults/unreset_valid.py build/flow/final.v"
+command = "make check-reset-x RESET_NETLIST=build/flow/final.v"
+says    = "tr_out_valid is x"
+needs   = ["build/flow/final.v"]
+
+[[fault]]
+name    = "moved_macro"
+build   = "python3 tests/faults/moved_macro.py build/flow/final.def"
+command = "make check-floorplan FLOORPLAN_DEF=build/flow/final.def FLOW_THREADS=4"
+says    = "is not flush with the south core edge"
+needs   = ["build/flow/final.def"]
