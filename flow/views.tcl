@@ -20,20 +20,24 @@ foreach macro [setting MACRO_MASTERS] {
 read_db [setting FLOW_DIR]/final.odb
 source [setting PLATFORM_DIR]/setRC.tcl
 
-# Functional constraints without the driving cell, on a built tree
+# Constraints of the mode without the driving cell, on a built tree
+set mode [setting VIEW_MODE]
 set ::views_without_driver 1
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef [setting FLOW_DIR]/final.spef
 
-write_timing_model -library_name moguer_sce_$corner -cell_name moguer_sce $dir/moguer_sce_$corner.lib
+write_sdc $dir/moguer_sce_$mode.sdc
 
-# The abstract and the netlist are the same at every corner
-if {$corner eq [setting TIMING_CORNER]} {
-    write_abstract_lef -bloat_occupied_layers $dir/moguer_sce.lef
-    write_verilog $dir/moguer_sce.v
-    write_sdc $dir/moguer_sce.sdc
-    file copy -force [setting FLOW_DIR]/final.spef $dir/moguer_sce.spef
-    file copy -force [setting FLOW_DIR]/final.gds  $dir/moguer_sce.gds
+# Timing models, the abstract and the netlist come from the functional
+# constraints; the abstract and netlist are the same at every corner.
+if {$mode eq "func"} {
+    write_timing_model -library_name moguer_sce_$corner -cell_name moguer_sce $dir/moguer_sce_$corner.lib
+    if {$corner eq [setting TIMING_CORNER]} {
+        write_abstract_lef -bloat_occupied_layers $dir/moguer_sce.lef
+        write_verilog $dir/moguer_sce.v
+        file copy -force [setting FLOW_DIR]/final.spef $dir/moguer_sce.spef
+        file copy -force [setting FLOW_DIR]/final.gds  $dir/moguer_sce.gds
+    }
 }
