@@ -51,6 +51,7 @@ step scan_shift      make check-scan-shift SCAN_NETLIST=build/flow/6_detail_plac
 step scan_shift_fails make test-scan-shift
 step reset_x         make check-reset-x
 step reset_x_fails   make test-reset-x
+step views_fail      make test-check-views
 step signoff_early   signoff_step --early build/flow/6_detail_place.def
 
 wait $function_job
