@@ -197,3 +197,23 @@ build   = "python3 tests/faults/moved_macro.py build/flow/final.def"
 command = "make check-floorplan FLOORPLAN_DEF=build/flow/final.def FLOW_THREADS=4"
 says    = "is not flush with the south core edge"
 needs   = ["build/flow/final.def"]
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views, equal to the ones just built
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/moguer_sce.lef"
+built     = "build/views/moguer_sce.lef"
+
+[[rebuilt]]
+committed = "views/moguer_sce_SS.lib"
+built     = "build/views/moguer_sce_SS.lib"
+
+[[rebuilt]]
+committed = "views/moguer_sce_TT.lib"
+built     = "build/views/moguer_sce_TT.lib"
+
+[[rebuilt]]
+committed = "views/moguer_sce_FF.lib"
+built     = "build/views/moguer_sce_FF.lib"
