@@ -1,0 +1,401 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  Moguer-SCE datasheet for chip integration
+.. ----------------------------------------------------------------------------
+
+=====================================
+Moguer-SCE integration datasheet
+=====================================
+
+Moguer-SCE is delivered as a hard block on ASAP7. The chip places 32
+copies in a strip, each between its trace DMA on the south edge and its
+transcript hash unit on the north edge. The hand-off views are the GDS,
+the LEF abstract, one Liberty view for each of SS, TT and FF, the
+netlist, the SPEF and the SDC, all written by ``make handoff`` from the
+routed layout.
+
+Every measured figure below names the run that gave it. The current
+figures come from run so-01, the first whole sign-off run, on the layout
+of commit 9b685ff (Moguer-SCE runs, run so-01). Within so-01, "sign-off"
+is the sign-off command's report, "flow" the layout flow's finish report,
+"views" the hand-off views, "scan check" the scan shift simulation of the
+final netlist and "view check" ``make check-views`` on the views. A later
+run replaces the figures row by row. Requirements that come from the
+specification carry no run.
+
+1 Placement
+===========
+
+1.1 Outline and orientation
+---------------------------
+
+The block is placed in orientation R0, with its north edge towards the
+hash unit and the south edge, along which the 23 SRAM macros stand,
+towards the trace DMA. The abstract gives no SYMMETRY, and a mirrored
+copy would put the west pins on the east edge and shift its supply
+straps, so every copy is placed unmirrored. The table gives the outline.
+
+=============================== ================================ ============
+Figure                          Value                            Run
+=============================== ================================ ============
+Die, LEF SIZE                   625.05 x 125.01 um               so-01 views
+Die area                        78,137.5 um²                     so-01 sign-off
+Core                            620.73 x 120.69 um               so-01 sign-off
+Core margin                     2.16 um on every side            so-01 sign-off
+Placed cells, utilization       63,712, 54.7 %                   so-01 sign-off
+=============================== ================================ ============
+
+1.2 Pins
+--------
+
+Signal pins stand on three edges and the east edge has none. The table
+lists each edge. Positions are pin centres, along x on the north and south
+edges and along y on the west edge, from the die's lower left corner.
+
+====== =========== ============================ ===== ================= =============== ================== ===========
+Edge   Faces       Ports                        Pins  Span (um)         Layers          Least pitch (um)   Run
+====== =========== ============================ ===== ================= =============== ================== ===========
+North  Hash unit   tr_*                         261   232.592–392.464   156 M5, 105 M7  0.096 M5, 0.128 M7 so-01 views
+South  Trace DMA   pk_*                         130   231.948–310.956   75 M5, 55 M7    0.096 M5, 0.128 M7 so-01 views
+West   Chip        apb_*, clk, pclk, rst_n,     103   90.252–120.108    61 M4, 42 M6    0.096 M4, 0.128 M6 so-01 views
+                   presetn, scan_*
+East   Next copy   none                         0     --                --              --                 so-01 views
+====== =========== ============================ ===== ================= =============== ================== ===========
+
+Each pin is one rectangle that touches its edge: 0.084 x 0.024 um on M4,
+0.024 x 0.084 um on M5, 0.069 x 0.032 um on M6 and 0.032 x 0.069 um on
+M7. The pins of an edge's two layers interleave, and the least distance
+between pin centres is 0.004 um, between pins on different layers.
+
+The pin placer set the order, and it follows no bit order. The DMA and the
+hash unit must take their pin positions from the LEF, which is the
+reference for every position. The four bit-31 lanes of pk_data, which the
+block ignores, stand at the west end of the south span (231.948 to
+232.080 um), and those of tr_in_data at 232.720 to 232.908 um on the
+north edge. The table gives the control and clock pins.
+
+============== ====== ============== ===== ===========
+Pin            Edge   Position (um)  Layer Run
+============== ====== ============== ===== ===========
+pk_valid       South  279.312        M7    so-01 views
+pk_ready       South  304.528        M7    so-01 views
+tr_out_last    North  232.592        M7    so-01 views
+tr_out_valid   North  232.620        M5    so-01 views
+tr_out_ready   North  232.716        M5    so-01 views
+tr_in_valid    North  237.228        M5    so-01 views
+tr_in_ready    North  237.420        M5    so-01 views
+presetn        West   90.896         M6    so-01 views
+scan_en        West   93.968         M6    so-01 views
+rst_n          West   94.736         M6    so-01 views
+pclk           West   94.956         M4    so-01 views
+scan_mode      West   94.992         M6    so-01 views
+clk            West   99.564         M4    so-01 views
+============== ====== ============== ===== ===========
+
+1.3 Keep-out
+------------
+
+The abstract obstructs the whole outline on M1 to M9, so the top routes
+nothing across the block, supply straps included (section 6). The
+block's own signal wiring stays on M2 to M7 (so-01 sign-off).
+
+The north and south edges abut the hash unit and the DMA, whose pins meet
+the block's pins at the shared edge. The west edge needs a routing channel
+between each copy and its western neighbour, for the wires of the 103 west
+pins. Split between the vertical layers M5 and M7, at track pitches of
+0.048 and 0.064 um, they need a channel at least 3.3 um wide (52 tracks of
+M7) before the spacing that the chip's router adds. The block's supply pins repeat every 21.6 um (section 4.1), so a copy
+pitch that is a multiple of 21.6 um lets one set of chip straps land on
+every copy.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+clk runs at 943 ps and pclk at 5.0 ns, asynchronous to each other, with
+28 ps of setup and 8 ps of hold uncertainty (Moguer-SCE specification,
+section 5.1). The port budgets of section 3 count from the mean clock
+arrival at the block's registers, so the registers at the far end of the
+pk, tr and APB paths must see their clock edge that long after the edge at
+the block's clock pin. The table gives the insertion
+delay at each corner. The mean is sign-off's and the register range the
+flow's. The Liberty's clock tree path spans every clock pin inside the
+block, the SRAM macros' included, at a clock transition of 0 ps.
+
+====== ================ ================ ================= ================ ================ ================= ==========================
+Corner clk mean (ps)    clk registers    clk Liberty tree  pclk mean (ps)   pclk registers   pclk Liberty tree Run
+                                         path              path
+====== ================ ================ ================= ================ ================ ================= ==========================
+SS     432.2            403.5–440.9      125.8–428.5       135.7            132.0–144.4      111.8–130.2       so-01 sign-off, flow, views
+TT     336.6            295.4–325.3      95.1–322.5        100.8            98.2–107.2       84.8–98.0         so-01 sign-off, flow, views
+FF     282.2            235.0–267.2      78.0–262.6        81.2             79.0–85.8        69.5–79.7         so-01 sign-off, flow, views
+====== ================ ================ ================= ================ ================ ================= ==========================
+
+The block's SDC drives every input, clk included, from a BUFx2 cell, and
+the Liberty views are written without it. The top counts its own clock
+driver.
+
+The port-register skew is the largest distance of a register on a port
+path from the mean arrival. The table gives it at each corner against
+the limit of 5 % of the period.
+
+====== ============ ============ ========== ==============
+Corner clk (ps)     pclk (ps)    Limit (ps) Run
+====== ============ ============ ========== ==============
+SS     31.9         0.71         47.2       so-01 sign-off
+TT     26.0         0.85         47.2       so-01 sign-off
+FF     22.9         1.00         47.2       so-01 sign-off
+====== ============ ============ ========== ==============
+
+2.2 Resets
+----------
+
+Every flop resets synchronously, so both clocks must run while a reset is
+low. rst_n and presetn are asynchronous at their pins and each is
+synchronized in its own domain (Moguer-SCE interface, section 8). The
+table gives the minimum low time of each.
+
+======== ========== ============== =========================================================
+Reset    Domain     Minimum low    Covers
+======== ========== ============== =========================================================
+rst_n    clk        30 ns          Three clk edges of its own synchronizer, three pclk edges
+                                   for the APB side to see it
+presetn  pclk       30 ns          Three pclk edges of its own synchronizer, three clk edges
+                                   for the core to see it
+======== ========== ============== =========================================================
+
+Either reset may be asserted alone, at any time, and they need no order.
+At power-up both are held low together for at least 30 ns with both
+clocks running, and may then be released in either order. An APB access
+in the first cycle after a reset ends is served once the synchronizer has
+released its domain.
+
+2.3 Modes
+---------
+
+scan_mode is static and scan_en is held low in mission mode. The table
+gives the values of each mode (Moguer-SCE specification, section 5.4).
+
+======== ========== ============================ ========================= =============
+Mode     scan_mode  scan_en                      pclk                      clk
+======== ========== ============================ ========================= =============
+Mission  0          0                            5.0 ns                    943 ps
+Shift    1          1, timed as an input         Held low, unused          10 ns
+Capture  1          0, timed as an input         Held low, unused          10 ns
+======== ========== ============================ ========================= =============
+
+In scan mode the APB domain takes clk through the block's clock mux, so
+all eight chains run on clk.
+
+3 Timing
+========
+
+3.1 Port budgets
+----------------
+
+The block signs off its ports against external delays that count from the
+mean clock arrival of section 2.1. The external delay is the top's share:
+from its launching register's clock to the block's pin for an input, and
+from the block's pin to its capturing register's setup for an output.
+Every minimum delay is 0 ps. The table gives the budgets of mission mode
+(Moguer-SCE specification, section 7.1).
+
+============== ======= ========================= ============================== ====================
+Ports          Clock   Top's share, max (ps)     Left inside the block (ps)     Notes
+============== ======= ========================= ============================== ====================
+pk_*           clk     380                       535
+tr_*           clk     470                       445
+apb_*          pclk    2,000                     2,972
+scan_*         clk     377.2 (40 % of 943)       --                             No data in mission
+rst_n          clk     943 from the pin          --                             No hold check
+presetn        pclk    5,000 from the pin        --                             No hold check
+============== ======= ========================= ============================== ====================
+
+The table gives the block's least margins against these budgets. Sign-off
+times the flat layout with a BUFx2 driver on every input. The view check
+reads the Liberty arcs with ideal clock and data edges and adds the mean
+arrival of section 2.1 to every budget that counts from it.
+
+============================ ========= ================================================= ==================
+Margin                       Value     Where                                             Run
+============================ ========= ================================================= ==================
+Input setup, SS              +54.8 ps  tr_out_ready to u_transcript.tr_out_data[125]     so-01 sign-off
+Output setup, SS             +164.8 ps tr_out_data[66]                                   so-01 sign-off
+Output hold, FF              +60.5 ps  tr_out_data[106]                                  so-01 sign-off
+Input setup, SS (views)      +83.7 ps  tr_out_ready                                      so-01 view check
+Input hold, FF (views)       +65.9 ps  apb_pwdata[23]                                    so-01 view check
+Output setup, SS (views)     +209.2 ps tr_out_data[58]                                   so-01 view check
+Output hold, FF (views)      +26.3 ps  tr_out_data[106]                                  so-01 view check
+============================ ========= ================================================= ==================
+
+Chains 0 to 3 start and chains 1 to 4 end on registers of the APB
+domain, so in mission mode scan_in[0] to [3] and scan_out[1] to [4] have
+arcs to pclk while the SDC times them against clk. The constraints bound
+them as crossings, and they carry no data in mission mode.
+
+3.2 Hold inside the block
+-------------------------
+
+The sign-off command's notes on closing report that flat chip timing
+reads hold inside a block 4 to 6 ps worse than the block alone. The table
+gives the block's hold slack in mission mode.
+
+====== ========== ============================================================================ ==============
+Corner Hold slack Path                                                                         Run
+====== ========== ============================================================================ ==============
+SS     +36.2 ps   u_fold_unit.issue_b[26] to u_fold_unit.issue_b[59], scan input               so-01 sign-off
+TT     +17.7 ps   u_transcript.second_data[104] to u_transcript.tr_out_data[117], scan input    so-01 sign-off
+FF     +1.4 ps    u_transcript.second_data[104] to u_transcript.tr_out_data[117], scan input    so-01 sign-off
+====== ========== ============================================================================ ==============
+
+At FF the block keeps less than the 4 to 6 ps that flat timing takes, so
+flat chip timing can show this path at −2.6 to −4.6 ps. It stays open in
+section 6 until a run keeps at least 6 ps.
+
+3.3 Views and corners
+---------------------
+
+Each Liberty view is written in a session of its own, so the fast view
+carries its own clock-to-output. The latest on tr_out_data is 668.0 ps at
+SS and 364.0 ps at FF (so-01 view check). The table gives the use of each
+view.
+
+=========================== ================================================================
+View                        Use
+=========================== ================================================================
+SS Liberty                  Setup of paths to and from the block, at SS, 0.63 V, 100 C
+FF Liberty                  Hold of paths to and from the block
+TT Liberty                  Typical timing, clock slew and power
+Netlist and SPEF            Flat chip timing, with the SPEF read for each copy's instance
+SDC                         The block's own timing. It names inner reference pins, so the
+                            top writes its own SDC from section 3.1.
+LEF and GDS                 Placement, routing and the GDS merge
+=========================== ================================================================
+
+The SRAM macros have a typical view only. The block times them with twice
+the usual derate (10 % early and late), and every figure on a path
+through a macro, at SS and FF as at TT, is an estimate. The Liberty views
+inherit this.
+
+4 Power
+=======
+
+4.1 Supplies and grid
+---------------------
+
+The block has one supply pair, VDD and VSS, at 0.63 V at SS and 0.7 V at
+TT. The grid runs M1 and M2 rails under straps on M5, M6, M7, M8 and M9,
+and M5 straps pick up the macros' M4 supply bars. The supply pins are M9
+straps of the grid. The table gives them.
+
+====== ======= ====== =========== =========== ============= ============== ===========
+Pin    Layer   Straps Width (um)  Pitch (um)  First x (um)  y span (um)    Run
+====== ======= ====== =========== =========== ============= ============== ===========
+VDD    M9      29     1.6         21.6        16.16         2.151–122.859  so-01 views
+VSS    M9      29     1.6         21.6        5.36          2.151–122.859  so-01 views
+====== ======= ====== =========== =========== ============= ============== ===========
+
+4.2 Power
+---------
+
+Power is measured on the final netlist with the activity of the bench's
+workload test, in mission mode at TT. The table gives the figures.
+
+================================== =========== ==============
+Figure                             Value       Run
+================================== =========== ==============
+Total, one copy                    167.9 mW    so-01 sign-off
+SRAM macros                        136.2 mW    so-01 sign-off
+Leakage                            3.0 mW      so-01 sign-off
+Clock network                      6.0 mW      so-01 sign-off
+Workload length, energy            63.5 us,    so-01 sign-off
+                                   10.67 uJ
+================================== =========== ==============
+
+The macro figure is 67.2 mW from the macros' typical views plus the 3 mW
+that the sign-off limits assume for each of the 23 macros. The 32 copies draw about 5.37 W at this workload.
+
+4.3 IR drop
+-----------
+
+The block's own static drop is taken with ideal supplies at its M9 pins,
+at the power of section 4.2, so it rests on the same 3 mW a macro. The
+drops of the chip's grid and the block add, and 3 % of the supply is the
+budget for both. The table gives the block's drop and what remains for
+the chip's grid down to the M9 pins.
+
+====== =============== ====================================== ================== ==============
+Net    Block's drop    Worst at                               Left for the chip  Run
+====== =============== ====================================== ================== ==============
+VDD    1.23 %, 8.6 mV  u_index_translator.u_prefix.u_macro    1.77 %, 12.4 mV    so-01 sign-off
+VSS    0.89 %, 6.2 mV  u_index_translator.u_prefix.u_macro    2.11 %, 14.8 mV    so-01 sign-off
+====== =============== ====================================== ================== ==============
+
+The remaining share is taken at 0.7 V. Current density was not judged.
+
+5 Scan
+======
+
+All 10,134 flops are scan flops in eight chains, which shift at 100 MHz
+(10 ns) with scan_mode high. scan_en reaches its 470 pins through 32
+buffers in 9 levels (so-01 flow). Shift setup has +4.51 ns at SS
+(so-01 sign-off). The table gives each chain from the scan shift
+simulation of the final netlist, which passed on all of them.
+
+====== ======= ======== =========== ============ ================
+Chain  Length  Inverts  Input       Output       Run
+====== ======= ======== =========== ============ ================
+0      1,267   yes      scan_in[0]  scan_out[0]  so-01 scan check
+1      1,267   yes      scan_in[1]  scan_out[1]  so-01 scan check
+2      1,267   yes      scan_in[2]  scan_out[2]  so-01 scan check
+3      1,267   yes      scan_in[3]  scan_out[3]  so-01 scan check
+4      1,267   yes      scan_in[4]  scan_out[4]  so-01 scan check
+5      1,267   yes      scan_in[5]  scan_out[5]  so-01 scan check
+6      1,266   no       scan_in[6]  scan_out[6]  so-01 scan check
+7      1,266   no       scan_in[7]  scan_out[7]  so-01 scan check
+====== ======= ======== =========== ============ ================
+
+"Inverts" means that a bit arrives at scan_out inverted from the value
+shifted in. In shift mode the scan ports have 4.0 ns of external delay on
+each side. The scan pins stand on the west edge: scan_in[0] at 90.828 um,
+scan_in[1] to [7] at 119.184 to 119.532 um and scan_out at 90.924 to
+91.308 um (so-01 views).
+
+6 Known limits and open items
+=============================
+
+The table lists what the chip must know of the block as delivered, with
+the run that shows it.
+
+================ ==================== ===================================================================
+Item             Shown by             Limit or open item
+================ ==================== ===================================================================
+Sign-off         so-01 sign-off       Not signed off. Four scan_in paths into APB registers were left
+                                      unbounded by a false path, which the constraints fix from 65df296
+                                      on, and no run has yet recorded its figures. The views predate the
+                                      fix, and their SDC still carries the false path.
+Hold             so-01 sign-off       Hold at FF keeps 1.4 ps, less than the 4 to 6 ps that flat chip
+                                      timing takes off (section 3.2).
+Clock arrival    so-01 sign-off, flow Sign-off's mean clock arrivals stand 12 ps (SS) to 27 ps (FF) above
+                                      the flow's. The top balances to sign-off's, on which the budgets
+                                      were judged, and confirms them in flat timing.
+Supply pins      so-01 views          The abstract obstructs M9 over the whole outline, the block's own
+                                      supply pins included, and the pins stop 2.151 um short of the
+                                      north and south edges. How the chip's grid reaches them is to be
+                                      agreed with the chip team.
+SRAM figures     so-01 sign-off       Every figure on an SRAM path, the SRAM power and so the IR drop
+                                      are estimates, from typical-only views and 3 mW a macro.
+SRAM layout      so-01 sign-off       The SRAM macros have no layout. The GDS holds them as empty cells
+                                      for the chip's merge to fill, and DRC and LVS took their LEF pins. ASAP7 has no LVS deck, so the
+                                      metal was traced to the cells' pins and no device was extracted.
+DRC coverage     so-01 sign-off       DRC ran on 164 of the die's 819 windows, and 97,002 markers in 14
+                                      rules that stock blocks also break were not judged. The kit has
+                                      no antenna rules.
+Timing models    so-01 views          write_timing_model leaves out exceptions with -through or -to, so
+                                      the Liberty views may be tighter than the block on such paths.
+Glitch power     so-01 sign-off       Power leaves out glitches, since the workload's activity comes
+                                      from a simulation without cell delays.
+At-speed capture Specification        Capture at the mission clock is not constrained. Scan is timed at
+                                      10 ns in shift and capture alike.
+================ ==================== ===================================================================
