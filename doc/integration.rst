@@ -10,14 +10,18 @@ Moguer-SCE is delivered as a hard block on ASAP7. The chip places 32
 copies in a strip, each between its trace DMA on the south edge and its
 transcript hash unit on the north edge. The hand-off views are the GDS,
 the LEF abstract, one Liberty view for each of SS, TT and FF, the
-netlist, the SPEF and the SDC, all written by ``make handoff`` from the
-routed layout.
+netlist, the SPEF and one SDC for each of mission and shift mode, all
+written by ``make handoff`` from the routed layout, together with the
+approved-list report of each of the flow's five netlists. The LEF and the
+three Liberty views of the release layout are also committed in the
+views/ folder of the repository.
 
 Every measured figure below names the run that gave it. The current
-figures come from run so-01, the first whole sign-off run, on the layout
-of commit 9b685ff (Moguer-SCE runs, run so-01). Within so-01, "sign-off"
-is the sign-off command's report, "flow" the layout flow's finish report,
-"views" the hand-off views, "scan check" the scan shift simulation of the
+figures come from run rel-1, the release run of release 1.0: ``make
+signoff RECORD=1`` on a clean checkout, which rebuilt the layout of the
+closing run so-02 bit for bit (Moguer-SCE runs, run rel-1). Within rel-1, "sign-off" is the sign-off command's report, "flow"
+the layout flow's finish report, "views" the hand-off views, "list check"
+the approved-list reports, "scan check" the scan shift simulation of the
 final netlist and "view check" ``make check-views`` on the views. A later
 run replaces the figures row by row. Requirements that come from the
 specification carry no run.
@@ -37,11 +41,11 @@ straps, so every copy is placed unmirrored. The table gives the outline.
 =============================== ================================ ============
 Figure                          Value                            Run
 =============================== ================================ ============
-Die, LEF SIZE                   625.05 x 125.01 um               so-01 views
-Die area                        78,137.5 um²                     so-01 sign-off
-Core                            620.73 x 120.69 um               so-01 sign-off
-Core margin                     2.16 um on every side            so-01 sign-off
-Placed cells, utilization       63,712, 54.7 %                   so-01 sign-off
+Die, LEF SIZE                   625.05 x 125.01 um               rel-1 views
+Die area                        78,137.5 um²                     rel-1 sign-off
+Core                            620.73 x 120.69 um               rel-1 sign-off
+Core margin                     2.16 um on every side            rel-1 sign-off
+Placed cells, utilization       63,474, 54.6 %                   rel-1 sign-off
 =============================== ================================ ============
 
 1.2 Pins
@@ -54,11 +58,11 @@ edges and along y on the west edge, from the die's lower left corner.
 ====== =========== ============================ ===== ================= =============== ================== ===========
 Edge   Faces       Ports                        Pins  Span (um)         Layers          Least pitch (um)   Run
 ====== =========== ============================ ===== ================= =============== ================== ===========
-North  Hash unit   tr_*                         261   232.592–392.464   156 M5, 105 M7  0.096 M5, 0.128 M7 so-01 views
-South  Trace DMA   pk_*                         130   231.948–310.956   75 M5, 55 M7    0.096 M5, 0.128 M7 so-01 views
-West   Chip        apb_*, clk, pclk, rst_n,     103   90.252–120.108    61 M4, 42 M6    0.096 M4, 0.128 M6 so-01 views
+North  Hash unit   tr_*                         261   232.592–392.464   156 M5, 105 M7  0.096 M5, 0.128 M7 rel-1 views
+South  Trace DMA   pk_*                         130   231.948–310.956   75 M5, 55 M7    0.096 M5, 0.128 M7 rel-1 views
+West   Chip        apb_*, clk, pclk, rst_n,     103   90.252–120.108    61 M4, 42 M6    0.096 M4, 0.128 M6 rel-1 views
                    presetn, scan_*
-East   Next copy   none                         0     --                --              --                 so-01 views
+East   Next copy   none                         0     --                --              --                 rel-1 views
 ====== =========== ============================ ===== ================= =============== ================== ===========
 
 Each pin is one rectangle that touches its edge: 0.084 x 0.024 um on M4,
@@ -76,19 +80,19 @@ north edge. The table gives the control and clock pins.
 ============== ====== ============== ===== ===========
 Pin            Edge   Position (um)  Layer Run
 ============== ====== ============== ===== ===========
-pk_valid       South  279.312        M7    so-01 views
-pk_ready       South  304.528        M7    so-01 views
-tr_out_last    North  232.592        M7    so-01 views
-tr_out_valid   North  232.620        M5    so-01 views
-tr_out_ready   North  232.716        M5    so-01 views
-tr_in_valid    North  237.228        M5    so-01 views
-tr_in_ready    North  237.420        M5    so-01 views
-presetn        West   90.896         M6    so-01 views
-scan_en        West   93.968         M6    so-01 views
-rst_n          West   94.736         M6    so-01 views
-pclk           West   94.956         M4    so-01 views
-scan_mode      West   94.992         M6    so-01 views
-clk            West   99.564         M4    so-01 views
+pk_valid       South  279.312        M7    rel-1 views
+pk_ready       South  304.528        M7    rel-1 views
+tr_out_last    North  232.592        M7    rel-1 views
+tr_out_valid   North  232.620        M5    rel-1 views
+tr_out_ready   North  232.716        M5    rel-1 views
+tr_in_valid    North  237.228        M5    rel-1 views
+tr_in_ready    North  237.420        M5    rel-1 views
+presetn        West   90.896         M6    rel-1 views
+scan_en        West   93.968         M6    rel-1 views
+rst_n          West   94.736         M6    rel-1 views
+pclk           West   94.956         M4    rel-1 views
+scan_mode      West   94.992         M6    rel-1 views
+clk            West   99.564         M4    rel-1 views
 ============== ====== ============== ===== ===========
 
 1.3 Keep-out
@@ -96,7 +100,7 @@ clk            West   99.564         M4    so-01 views
 
 The abstract obstructs the whole outline on M1 to M9, so the top routes
 nothing across the block, supply straps included (section 6). The
-block's own signal wiring stays on M2 to M7 (so-01 sign-off).
+block's own signal wiring stays on M2 to M7 (rel-1 sign-off).
 
 The north and south edges abut the hash unit and the DMA, whose pins meet
 the block's pins at the shared edge. The west edge needs a routing channel
@@ -127,14 +131,19 @@ block, the SRAM macros' included, at a clock transition of 0 ps.
 Corner clk mean (ps)    clk registers    clk Liberty tree  pclk mean (ps)   pclk registers   pclk Liberty tree Run
                                          path              path
 ====== ================ ================ ================= ================ ================ ================= ==========================
-SS     432.2            403.5–440.9      125.8–428.5       135.7            132.0–144.4      111.8–130.2       so-01 sign-off, flow, views
-TT     336.6            295.4–325.3      95.1–322.5        100.8            98.2–107.2       84.8–98.0         so-01 sign-off, flow, views
-FF     282.2            235.0–267.2      78.0–262.6        81.2             79.0–85.8        69.5–79.7         so-01 sign-off, flow, views
+SS     435.5            415.4–457.7      128.7–443.8       140.5            137.9–146.5      118.4–134.3       rel-1 sign-off, flow, views
+TT     333.5            318.1–345.1      101.4–338.2       104.1            101.8–108.6      88.8–100.5        rel-1 sign-off, flow, views
+FF     275.2            262.2–288.1      86.0–283.9        83.6             81.6–87.1        72.4–81.7         rel-1 sign-off, flow, views
 ====== ================ ================ ================= ================ ================ ================= ==========================
 
-The block's SDC drives every input, clk included, from a BUFx2 cell, and
-the Liberty views are written without it. The top counts its own clock
-driver.
+The routed repair of the ECO stage times the same open extraction that
+sign-off uses, and the clock tree was balanced on it in that stage. The
+flow's mean arrivals therefore agree with sign-off's within 0.1 ps at
+every corner and for both clocks (rel-1 flow, sign-off).
+
+The block's constraints drive every input, clk included, from a BUFx2
+cell, and the hand-off SDC and Liberty views are written without it. The
+top counts its own clock driver.
 
 The port-register skew is the largest distance of a register on a port
 path from the mean arrival. The table gives it at each corner against
@@ -143,9 +152,9 @@ the limit of 5 % of the period.
 ====== ============ ============ ========== ==============
 Corner clk (ps)     pclk (ps)    Limit (ps) Run
 ====== ============ ============ ========== ==============
-SS     31.9         0.71         47.2       so-01 sign-off
-TT     26.0         0.85         47.2       so-01 sign-off
-FF     22.9         1.00         47.2       so-01 sign-off
+SS     20.3         5.9          47.2       rel-1 sign-off
+TT     9.6          4.4          47.2       rel-1 sign-off
+FF     10.0         3.4          47.2       rel-1 sign-off
 ====== ============ ============ ========== ==============
 
 2.2 Resets
@@ -220,45 +229,50 @@ arrival of section 2.1 to every budget that counts from it.
 ============================ ========= ================================================= ==================
 Margin                       Value     Where                                             Run
 ============================ ========= ================================================= ==================
-Input setup, SS              +54.8 ps  tr_out_ready to u_transcript.tr_out_data[125]     so-01 sign-off
-Output setup, SS             +164.8 ps tr_out_data[66]                                   so-01 sign-off
-Output hold, FF              +60.5 ps  tr_out_data[106]                                  so-01 sign-off
-Input setup, SS (views)      +83.7 ps  tr_out_ready                                      so-01 view check
-Input hold, FF (views)       +65.9 ps  apb_pwdata[23]                                    so-01 view check
-Output setup, SS (views)     +209.2 ps tr_out_data[58]                                   so-01 view check
-Output hold, FF (views)      +26.3 ps  tr_out_data[106]                                  so-01 view check
+Input setup, SS              +52.9 ps  tr_out_ready to u_transcript.tr_out_data[102]     rel-1 sign-off
+Output setup, SS             +150.6 ps tr_out_data[51]                                   rel-1 sign-off
+Output hold, FF              +69.0 ps  tr_out_data[103]                                  rel-1 sign-off
+Input setup, SS (views)      +72.0 ps  tr_out_ready                                      rel-1 view check
+Input hold, FF (views)       +45.1 ps  pk_data[69]                                       rel-1 view check
+Output setup, SS (views)     +177.7 ps tr_out_data[51]                                   rel-1 view check
+Output hold, FF (views)      +58.5 ps  tr_out_data[103]                                  rel-1 view check
 ============================ ========= ================================================= ==================
 
 Chains 0 to 3 start and chains 1 to 4 end on registers of the APB
 domain, so in mission mode scan_in[0] to [3] and scan_out[1] to [4] have
-arcs to pclk while the SDC times them against clk. The constraints bound
-them as crossings, and they carry no data in mission mode.
+arcs to pclk while the SDC times them against clk. They carry no data in
+mission mode. The constraints bound the paths from scan_in to the APB
+registers by one APB period (5.0 ns) and those from the APB registers to
+scan_out by the crossing bound of one core period.
 
 3.2 Hold inside the block
 -------------------------
 
 The sign-off command's notes on closing report that flat chip timing
 reads hold inside a block 4 to 6 ps worse than the block alone. The table
-gives the block's hold slack in mission mode.
+gives the block's hold slack, which is the same in mission and shift
+mode.
 
 ====== ========== ============================================================================ ==============
 Corner Hold slack Path                                                                         Run
 ====== ========== ============================================================================ ==============
-SS     +36.2 ps   u_fold_unit.issue_b[26] to u_fold_unit.issue_b[59], scan input               so-01 sign-off
-TT     +17.7 ps   u_transcript.second_data[104] to u_transcript.tr_out_data[117], scan input    so-01 sign-off
-FF     +1.4 ps    u_transcript.second_data[104] to u_transcript.tr_out_data[117], scan input    so-01 sign-off
+SS     +37.3 ps   u_fold_unit.value_data[91] to u_fold_unit.late_augend[79], scan input        rel-1 sign-off
+TT     +25.2 ps   u_fold_unit.issue_b[91] to u_fold_unit.issue_b[116], scan input              rel-1 sign-off
+FF     +16.0 ps   u_mul_array.g_four.g_multiplier[0].u_multiplier.product[3] to                rel-1 sign-off
+                  u_mul_array.g_four.g_multiplier[0].u_multiplier.folded[1], scan input
 ====== ========== ============================================================================ ==============
 
-At FF the block keeps less than the 4 to 6 ps that flat timing takes, so
-flat chip timing can show this path at −2.6 to −4.6 ps. It stays open in
-section 6 until a run keeps at least 6 ps.
+At FF the block keeps 16.0 ps, and 10.0 to 12.0 ps remains after the 4 to
+6 ps that flat timing takes. The chip's flat timing was not run on the
+block, so this margin is an estimate from the notes and not a
+measurement (section 6).
 
 3.3 Views and corners
 ---------------------
 
 Each Liberty view is written in a session of its own, so the fast view
-carries its own clock-to-output. The latest on tr_out_data is 668.0 ps at
-SS and 364.0 ps at FF (so-01 view check). The table gives the use of each
+carries its own clock-to-output. The latest on tr_out_data is 702.8 ps at
+SS and 404.9 ps at FF (rel-1 view check). The table gives the use of each
 view.
 
 =========================== ================================================================
@@ -268,15 +282,32 @@ SS Liberty                  Setup of paths to and from the block, at SS, 0.63 V,
 FF Liberty                  Hold of paths to and from the block
 TT Liberty                  Typical timing, clock slew and power
 Netlist and SPEF            Flat chip timing, with the SPEF read for each copy's instance
-SDC                         The block's own timing. It names inner reference pins, so the
-                            top writes its own SDC from section 3.1.
+SDC, mission and shift      The block's own timing, one file for each mode. They name inner
+                            reference pins, so the top writes its own SDC from section 3.1.
 LEF and GDS                 Placement, routing and the GDS merge
+List reports                Evidence that each netlist keeps to the approved cell list
 =========================== ================================================================
 
 The SRAM macros have a typical view only. The block times them with twice
 the usual derate (10 % early and late), and every figure on a path
 through a macro, at SS and FF as at TT, is an estimate. The Liberty views
 inherit this.
+
+The LEF and Liberty views committed in the views/ folder are identical to
+those that ``make handoff`` wrote for rel-1. The list reports count the
+cells outside the foundry's approved list and the share of SLVT cells
+among all standard cells, taps and fill included, against the limit of
+32 %. The table gives them for the five netlists of the flow.
+
+==================== ================ =========== ================
+Netlist              Outside the list SLVT share  Run
+==================== ================ =========== ================
+Synthesis            0                5.30 %      rel-1 list check
+Scan insertion       0                4.02 %      rel-1 list check
+Clock tree           0                3.55 %      rel-1 list check
+Detailed route       0                3.89 %      rel-1 list check
+Final, after the ECO 0                3.46 %      rel-1 list check
+==================== ================ =========== ================
 
 4 Power
 =======
@@ -292,8 +323,8 @@ straps of the grid. The table gives them.
 ====== ======= ====== =========== =========== ============= ============== ===========
 Pin    Layer   Straps Width (um)  Pitch (um)  First x (um)  y span (um)    Run
 ====== ======= ====== =========== =========== ============= ============== ===========
-VDD    M9      29     1.6         21.6        16.16         2.151–122.859  so-01 views
-VSS    M9      29     1.6         21.6        5.36          2.151–122.859  so-01 views
+VDD    M9      29     1.6         21.6        16.16         2.151–122.859  rel-1 views
+VSS    M9      29     1.6         21.6        5.36          2.151–122.859  rel-1 views
 ====== ======= ====== =========== =========== ============= ============== ===========
 
 4.2 Power
@@ -305,12 +336,12 @@ workload test, in mission mode at TT. The table gives the figures.
 ================================== =========== ==============
 Figure                             Value       Run
 ================================== =========== ==============
-Total, one copy                    167.9 mW    so-01 sign-off
-SRAM macros                        136.2 mW    so-01 sign-off
-Leakage                            3.0 mW      so-01 sign-off
-Clock network                      6.0 mW      so-01 sign-off
-Workload length, energy            63.5 us,    so-01 sign-off
-                                   10.67 uJ
+Total, one copy                    167.8 mW    rel-1 sign-off
+SRAM macros                        136.2 mW    rel-1 sign-off
+Leakage                            3.0 mW      rel-1 sign-off
+Clock network                      5.9 mW      rel-1 sign-off
+Workload length, energy            63.5 us,    rel-1 sign-off
+                                   10.66 uJ
 ================================== =========== ==============
 
 The macro figure is 67.2 mW from the macros' typical views plus the 3 mW
@@ -328,8 +359,8 @@ the chip's grid down to the M9 pins.
 ====== =============== ====================================== ================== ==============
 Net    Block's drop    Worst at                               Left for the chip  Run
 ====== =============== ====================================== ================== ==============
-VDD    1.23 %, 8.6 mV  u_index_translator.u_prefix.u_macro    1.77 %, 12.4 mV    so-01 sign-off
-VSS    0.89 %, 6.2 mV  u_index_translator.u_prefix.u_macro    2.11 %, 14.8 mV    so-01 sign-off
+VDD    1.23 %, 8.6 mV  u_index_translator.u_prefix.u_macro    1.77 %, 12.4 mV    rel-1 sign-off
+VSS    0.89 %, 6.2 mV  u_index_translator.u_prefix.u_macro    2.11 %, 14.8 mV    rel-1 sign-off
 ====== =============== ====================================== ================== ==============
 
 The remaining share is taken at 0.7 V. Current density was not judged.
@@ -338,29 +369,29 @@ The remaining share is taken at 0.7 V. Current density was not judged.
 ======
 
 All 10,134 flops are scan flops in eight chains, which shift at 100 MHz
-(10 ns) with scan_mode high. scan_en reaches its 470 pins through 32
-buffers in 9 levels (so-01 flow). Shift setup has +4.51 ns at SS
-(so-01 sign-off). The table gives each chain from the scan shift
+(10 ns) with scan_mode high. scan_en reaches its 10,135 pins through 617
+buffers in 23 levels (rel-1 flow). Shift setup has +4.19 ns at SS
+(rel-1 sign-off). The table gives each chain from the scan shift
 simulation of the final netlist, which passed on all of them.
 
 ====== ======= ======== =========== ============ ================
 Chain  Length  Inverts  Input       Output       Run
 ====== ======= ======== =========== ============ ================
-0      1,267   yes      scan_in[0]  scan_out[0]  so-01 scan check
-1      1,267   yes      scan_in[1]  scan_out[1]  so-01 scan check
-2      1,267   yes      scan_in[2]  scan_out[2]  so-01 scan check
-3      1,267   yes      scan_in[3]  scan_out[3]  so-01 scan check
-4      1,267   yes      scan_in[4]  scan_out[4]  so-01 scan check
-5      1,267   yes      scan_in[5]  scan_out[5]  so-01 scan check
-6      1,266   no       scan_in[6]  scan_out[6]  so-01 scan check
-7      1,266   no       scan_in[7]  scan_out[7]  so-01 scan check
+0      1,267   yes      scan_in[0]  scan_out[0]  rel-1 scan check
+1      1,267   yes      scan_in[1]  scan_out[1]  rel-1 scan check
+2      1,267   yes      scan_in[2]  scan_out[2]  rel-1 scan check
+3      1,267   yes      scan_in[3]  scan_out[3]  rel-1 scan check
+4      1,267   yes      scan_in[4]  scan_out[4]  rel-1 scan check
+5      1,267   yes      scan_in[5]  scan_out[5]  rel-1 scan check
+6      1,266   no       scan_in[6]  scan_out[6]  rel-1 scan check
+7      1,266   no       scan_in[7]  scan_out[7]  rel-1 scan check
 ====== ======= ======== =========== ============ ================
 
 "Inverts" means that a bit arrives at scan_out inverted from the value
 shifted in. In shift mode the scan ports have 4.0 ns of external delay on
-each side. The scan pins stand on the west edge: scan_in[0] at 90.828 um,
-scan_in[1] to [7] at 119.184 to 119.532 um and scan_out at 90.924 to
-91.308 um (so-01 views).
+each side. The scan pins stand on the west edge: scan_in[7] at 90.828 um,
+scan_in[0] to [6] at 119.184 to 119.532 um and scan_out at 90.924 to
+91.308 um (rel-1 views).
 
 6 Known limits and open items
 =============================
@@ -371,30 +402,33 @@ the run that shows it.
 ================ ==================== ===================================================================
 Item             Shown by             Limit or open item
 ================ ==================== ===================================================================
-Sign-off         so-01 sign-off       Not signed off. Four scan_in paths into APB registers were left
-                                      unbounded by a false path, which the constraints fix from 65df296
-                                      on, and no run has yet recorded its figures. The views predate the
-                                      fix, and their SDC still carries the false path.
-Hold             so-01 sign-off       Hold at FF keeps 1.4 ps, less than the 4 to 6 ps that flat chip
-                                      timing takes off (section 3.2).
-Clock arrival    so-01 sign-off, flow Sign-off's mean clock arrivals stand 12 ps (SS) to 27 ps (FF) above
-                                      the flow's. The top balances to sign-off's, on which the budgets
-                                      were judged, and confirms them in flat timing.
-Supply pins      so-01 views          The abstract obstructs M9 over the whole outline, the block's own
+Sign-off         rel-1 sign-off       Signed off: SIGNOFF PASS in release 1.0, with every own check
+                                      passing (Moguer-SCE runs, run rel-1).
+Hold             rel-1 sign-off       Hold at FF keeps 16.0 ps in both modes, which leaves 10.0 to
+                                      12.0 ps after the 4 to 6 ps that flat chip timing takes off
+                                      (section 3.2). Flat chip timing was not run.
+Extraction       rel-1 flow, sign-off The routed repair of the ECO stage times the open extraction that
+                                      sign-off uses, and the clock tree was balanced on it in that
+                                      stage. The SPEF view is this extraction. It takes the 0.16 um
+                                      clock trunk at the layers' default width, and an extraction at
+                                      the drawn width reads the trunk lighter and the skew between the
+                                      tree's branches smaller.
+Supply pins      rel-1 views          The abstract obstructs M9 over the whole outline, the block's own
                                       supply pins included, and the pins stop 2.151 um short of the
                                       north and south edges. How the chip's grid reaches them is to be
                                       agreed with the chip team.
-SRAM figures     so-01 sign-off       Every figure on an SRAM path, the SRAM power and so the IR drop
+SRAM figures     rel-1 sign-off       Every figure on an SRAM path, the SRAM power and so the IR drop
                                       are estimates, from typical-only views and 3 mW a macro.
-SRAM layout      so-01 sign-off       The SRAM macros have no layout. The GDS holds them as empty cells
-                                      for the chip's merge to fill, and DRC and LVS took their LEF pins. ASAP7 has no LVS deck, so the
-                                      metal was traced to the cells' pins and no device was extracted.
-DRC coverage     so-01 sign-off       DRC ran on 164 of the die's 819 windows, and 97,002 markers in 14
+SRAM layout      rel-1 sign-off       The SRAM macros have no layout. The GDS holds them as empty cells
+                                      for the chip's merge to fill, and DRC and LVS took their LEF pins.
+                                      ASAP7 has no LVS deck, so the metal was traced to the cells' pins
+                                      and no device was extracted.
+DRC coverage     rel-1 sign-off       DRC ran on 164 of the die's 819 windows, and 94,684 markers in 14
                                       rules that stock blocks also break were not judged. The kit has
                                       no antenna rules.
-Timing models    so-01 views          write_timing_model leaves out exceptions with -through or -to, so
+Timing models    rel-1 views          write_timing_model leaves out exceptions with -through or -to, so
                                       the Liberty views may be tighter than the block on such paths.
-Glitch power     so-01 sign-off       Power leaves out glitches, since the workload's activity comes
+Glitch power     rel-1 sign-off       Power leaves out glitches, since the workload's activity comes
                                       from a simulation without cell delays.
 At-speed capture Specification        Capture at the mission clock is not constrained. Scan is timed at
                                       10 ns in shift and capture alike.

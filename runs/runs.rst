@@ -11,7 +11,8 @@ stage it reached and its figures at SS in func mode. Slacks are in ps.
 Hold is given at FF once a clock tree exists. From ec-01 on, slacks are
 on the sign-off extraction. ec-01 repaired the so-01 database (figures
 on global routes), and ec-02 was a rebuild from a stale netlist on which
-the clock balance was first tried. A record of each run with its cause
+the clock balance was first tried. rel-1 is the release run, whose
+figures ``make signoff RECORD=1`` wrote to runs/signoff.csv. A record of each run with its cause
 and fix is in the file named in the last column.
 
 ====== ============= ===== === ===== ======== === ===== ========== ========================
@@ -25,4 +26,5 @@ so-01  sign-off      +54.8 0   +1.4  0        0   63712 40,665     signoff_01.rs
 ec-01  ECO trial     +56.2 0   +14.6 0        0   64200 41,002     signoff_02.rst
 ec-02  ECO trial     +57.6 0   +12.4 0        0   61341 --         signoff_02.rst
 so-02  sign-off      +52.9 0   +16.0 0        0   63474 40,913     signoff_02.rst
+rel-1  release       +52.9 0   +16.0 0        0   63474 40,913     release_1.rst
 ====== ============= ===== === ===== ======== === ===== ========== ========================
