@@ -77,7 +77,61 @@ Mutants                        27 of 30 (all), 19 of 20 (control)
 Workload                       64,834 slice cycles at 4 multipliers, latency 19
 ============================== ==================================================
 
-3 Release bars
-==============
+3 Runs on the release commit
+============================
 
-The release run on the release commit is recorded here when it has run.
+The release commit ce1d15c, tagged v1.0, was checked out in the same
+folder. An earlier start there had been stopped while make rewrote a
+stage signature, so the stages from the floorplan on ran again; they gave
+the same final DEF (SHA-256 43b3272485b3...) and views as rel-1. Two
+runs followed, each passing:
+
+::
+
+   make signoff
+   PASS  rebuilt      4 of 4 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS moguer_sce: 31 passed; not applicable: frozen, antenna, levels
+   (make exit 0: every own check passed)
+
+   signoff run signoff/moguer_sce.toml --release
+   SIGNOFF PASS moguer_sce: 31 passed; not applicable: frozen, antenna, levels
+
+The record check compared the run's figures with runs/signoff.csv and
+found all 19 within their bounds. The release run's figures equal those
+of section 2 in every digit that the README gives, which was compared
+before the tag was set. The four mutation survivors are those of the
+README and were again the only ones.
+
+4 Views read back
+=================
+
+``make check-views`` read the hand-off views of the release layout as the
+chip reads them, and passed 33 of 33 items. It read:
+
+- the LEF: SIZE 625.05 x 125.01 um equal to the outline, 494 signal pins
+  on the edges that the interface gives them (261 north, 130 south, 103
+  west, none east), all on M4 to M7 and none on M8 or M9, and VDD and VSS
+  on M9 only (29 shapes each);
+- the netlist and the LEF against each other, every port with a pin of
+  its direction;
+- the hand-off SDC against constraints/func.sdc, 2 clocks and 490 port
+  budgets alike;
+- each Liberty view (SS, TT, FF): a pin for every port, setup, hold or
+  clock-to-output arcs for 316 budgeted inputs and 174 outputs, and the
+  arcs against the budgets counted from sign-off's mean clock arrival.
+
+The least margins were:
+
+====== ============= ============ ============== =============
+Corner Input setup   Input hold   Output setup   Output hold
+====== ============= ============ ============== =============
+SS     +72.0 ps      +114.0 ps    +177.7 ps      +128.2 ps
+TT     +184.3 ps     +73.5 ps     +265.4 ps      +83.7 ps
+FF     +237.5 ps     +45.1 ps     +315.3 ps      +58.5 ps
+====== ============= ============ ============== =============
+
+The check does not read the signoff command's SDC helper that
+constraints/func.sdc sources, and it judges arcs at ideal clock and data
+edges. Nineteen unread inputs have no arc, and eight scan ports whose
+chains start or end in the APB domain are timed to pclk as crossings.
