@@ -39,7 +39,7 @@ endef
 
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one folder below.
-EQ_LIBS = $(sort $(wildcard $(REAL_BUILD)/kit/lib/*_SS_*)) \
+EQ_LIBS = $(sort $(wildcard $(realpath $(KIT))/lib/*_SS_*)) \
           $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 EQ_WALL_SECONDS := 3600
 
