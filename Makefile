@@ -8,9 +8,21 @@ SHELL := /bin/bash
 
 TOP          := moguer_sce
 THREADS      := 8
-BUILD        := build
-REAL_BUILD   := $(realpath $(BUILD))
-KIT          := $(BUILD)/kit
+
+# Speed grade. Unset, make builds release 1.1's design at 943 ps in build/.
+# GRADE=1g2 builds the 1.2 GHz grade (833 ps) in build/1g2, from the same
+# RTL, outline, macros, grid and pins; flow/grade_1g2.mk holds its settings.
+GRADES       := 1g2
+GRADE        ?=
+ifneq ($(GRADE),)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not a speed grade of this block; the grades are: $(GRADES))
+endif
+endif
+BUILD        := build$(if $(GRADE),/$(GRADE))
+REAL_BUILD   := $(realpath build)$(if $(GRADE),/$(GRADE))
+# The approved cell views serve every grade.
+KIT          := build/kit
 SYNTH        := $(BUILD)/synth
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -20,7 +32,12 @@ RTL_FILES    := $(call design_field,files)
 RTL_INCLUDES := $(call design_field,inc)
 MACROS       := $(call design_field,macros)
 
-SDC_FILES    := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+# The sign-off configuration of the grade; the sign-off command writes its
+# reports to build/signoff/NAME.
+SIGNOFF_NAME   = $(TOP)$(if $(GRADE),_$(GRADE))
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
+
+SDC_FILES     = $(FLOW_SDC) constraints/func_mode.sdc constraints/shift.sdc constraints/common.sdc
 APPROVED     := $(KIT)/approved_cells.txt
 MACRO_COUNT  := 23
 
@@ -43,6 +60,33 @@ define stamp
 endef
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Design descriptions of the speed grades
+# ----------------------------------------------------------------------------
+
+# Each grade's design_GRADE.json, which its sign-off reads, is design.json
+# with the core clock's period and target at the grade's; it is written by
+# scripts/grade_design.py and committed. The check fails on any drift, and
+# its test on a planted copy that lists other files.
+GRADE_PERIOD_NS_1g2 := 0.833
+GRADE_DESIGN         = python3 scripts/grade_design.py --design design.json --clock clk
+
+.PHONY: grade-design check-grade-design test-grade-design
+grade-design:
+	@$(foreach grade,$(GRADES),$(GRADE_DESIGN) --period-ns $(GRADE_PERIOD_NS_$(grade)) --sdc constraints/func_$(grade).sdc --out design_$(grade).json &&) true
+
+check-grade-design:
+	@$(foreach grade,$(GRADES),$(GRADE_DESIGN) --period-ns $(GRADE_PERIOD_NS_$(grade)) --sdc constraints/func_$(grade).sdc --out design_$(grade).json --check &&) true
+
+test-grade-design:
+	@mkdir -p build/checks/grade_design
+	@sed 's|"rtl/sce_sync.sv",|"rtl/sce_sync_old.sv",|' design_1g2.json > build/checks/grade_design/design_1g2.json
+	@! $(GRADE_DESIGN) --period-ns 0.833 --sdc constraints/func_1g2.sdc --out build/checks/grade_design/design_1g2.json --check \
+	   > build/checks/grade_design/bad.log
+	@grep -q '^grade design: FAIL, .* differs from design.json at line 5$$' build/checks/grade_design/bad.log \
+	   || { cat build/checks/grade_design/bad.log; exit 1; }
+	@echo "test-grade-design: $$(cat build/checks/grade_design/bad.log)"
 
 # ----------------------------------------------------------------------------
 # Approved cell views
@@ -103,7 +147,7 @@ $(SYNTH)/synth.hash: $(APPROVED) FORCE
 	$(call stamp,design.json $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(KIT)/views.hash,$(TOOL_VERSIONS))
 
 $(SYNTH)/$(TOP).synth.v: $(SYNTH)/synth.hash
-	$(call synthesize,constraints/func.sdc,$(SYNTH))
+	$(call synthesize,$(FLOW_SDC),$(SYNTH))
 
 $(SYNTH)/cell_list.hash: $(SYNTH)/$(TOP).synth.v FORCE
 	$(call stamp,$(SYNTH)/$(TOP).synth.v $(APPROVED) scripts/check_cell_list.tcl)
@@ -234,15 +278,19 @@ handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.spef
 	@ls $(VIEW_DIR)
 
 # The abstract and the timing models of the released layout are committed.
+# A speed grade commits its own timing models in views/GRADE; its abstract
+# must equal release 1.1's, which its sign-off compares, so none is copied.
+COMMITTED_VIEWS = views$(if $(GRADE),/$(GRADE))
+
 release-views: handoff
-	@mkdir -p views
-	cp $(VIEW_DIR)/moguer_sce.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/moguer_sce_$(corner).lib) views/
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $(if $(GRADE),,$(VIEW_DIR)/moguer_sce.lef) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/moguer_sce_$(corner).lib) $(COMMITTED_VIEWS)/
 
 # The views are read back as the chip reads them. Port budgets count from
 # the mean clock arrivals that the sign-off run reports.
 VIEWS         ?= $(VIEW_DIR)
 VIEW_SDC      ?= $(VIEWS)/$(TOP)_func.sdc
-VIEW_ARRIVALS ?= $(BUILD)/signoff/$(TOP)/report.json
+VIEW_ARRIVALS ?= build/signoff/$(SIGNOFF_NAME)/report.json
 VIEWS_BAD     := tests/cases/views_bad
 VIEWS_BASE    := $(VIEWS_BAD)/base
 
@@ -251,7 +299,7 @@ check-views:
 	@mkdir -p $(CHECKS)/views
 	python3 scripts/check_views.py --top $(TOP) --lef $(VIEWS)/$(TOP).lef \
 	  --liberty $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \
-	  --netlist $(VIEWS)/$(TOP).v --handoff-sdc $(VIEW_SDC) --sdc constraints/func.sdc \
+	  --netlist $(VIEWS)/$(TOP).v --handoff-sdc $(VIEW_SDC) --sdc $(FLOW_SDC) \
 	  --interface doc/interface.rst --outline flow/outline.mk --arrivals $(VIEW_ARRIVALS) \
 	  --report $(CHECKS)/views/check_views.rpt
 
@@ -302,7 +350,7 @@ LIST_NETLISTS = $(SYNTH)/$(TOP).synth.v $(FLOW_DIR)/5_scan_stitch.v $(FLOW_DIR)/
 .PHONY: signoff release-views
 signoff: synth gds handoff
 	@status=0; \
-	 signoff run signoff/moguer_sce.toml $(if $(RECORD),--record) || status=1; \
+	 signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) || status=1; \
 	 for netlist in $(LIST_NETLISTS); do \
 	   $(MAKE) --no-print-directory check-list NETLIST=$$netlist || status=1; \
 	 done; \

@@ -1,12 +1,15 @@
 # ----------------------------------------------------------------------------
-# func.sdc  Functional mode constraints
+# func_mode.sdc  Functional mode constraints at a grade's core period
 # ----------------------------------------------------------------------------
+
+# Each speed grade's constraints set core_clock_period, in ps, and read this
+# file: func.sdc for release 1.1 at 943 ps, func_1g2.sdc at 833 ps.
 
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk  -period 943  [get_ports clk]
+create_clock -name clk  -period $core_clock_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 
 # ----------------------------------------------------------------------------

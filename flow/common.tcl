@@ -67,10 +67,20 @@ proc layer_least_area {layer_name} {
 proc load_stage {stage} {
     read_timing_views
     read_db [setting FLOW_DIR]/$stage.odb
+    apply_step_limits
 
     # A guard case damages the stage's input here, to show that it stops.
     if {[info exists ::env(GUARD_DAMAGE)] && $::env(GUARD_DAMAGE) ne ""} {
         source $::env(GUARD_DAMAGE)
+    }
+}
+
+# Cells barred from the steps' choice, where the build sets them
+proc apply_step_limits {} {
+    set cells [setting DONT_USE_CELLS]
+    if {[llength $cells] > 0} {
+        set_dont_use $cells
+        puts "step limits: [llength [get_lib_cells $cells]] cells barred ($cells)"
     }
 }
 

@@ -7,9 +7,14 @@
 # ----------------------------------------------------------------------------
 
 export DESIGN_TOP            = moguer_sce
-export SYNTH_NETLIST         = build/synth/moguer_sce.synth.v
+# BUILD is the grade's build folder (build, or build/GRADE); the approved
+# cell views in build/kit serve every grade.
+BUILD                       ?= build
+export SYNTH_NETLIST         = $(BUILD)/synth/moguer_sce.synth.v
 export FLOW_SDC              = constraints/func.sdc
-export FLOW_DIR              = build/flow
+# Files that the functional constraints read in turn
+FLOW_SDC_SOURCES             = constraints/func_mode.sdc constraints/common.sdc
+export FLOW_DIR              = $(BUILD)/flow
 export FLOW_THREADS          = 8
 export KIT_DIR               = build/kit
 export PLATFORM_DIR          = $(FLOW_HOME)/platforms/asap7
@@ -79,6 +84,8 @@ export SCAN_AVOID_LAST       = sync
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.62
+# Cells that the layout steps may not choose; empty leaves the kit's list.
+export DONT_USE_CELLS        =
 export PORT_BUFFER           = BUFx4_ASAP7_75t_R
 # Repair margins in percent of the limits, setup margin in ps
 export REPAIR_SLEW_MARGIN    = 10
@@ -109,6 +116,17 @@ export PORT_PATHS            = tr_out_ready from tr_out_ready  tr_out_data to tr
                                pk_data from pk_data*  pk_valid from pk_valid  pk_ready to pk_ready  \
                                apb_request from {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}  apb_response to {apb_prdata* apb_pready apb_pslverr}
 export CLOCK_PORTS           = clk {pk_* tr_*} pclk {apb_*}
+# Classes of late paths that the records follow (make path-classes): name,
+# start and end, each ports, instances, macros or *
+export PATH_CLASSES          = tr_out_ready_to_head tr_out_ready u_transcript.tr_out_data*  \
+                               tr_out_ready_to_stall tr_out_ready u_sequencer.*  \
+                               tr_in_data_to_beat tr_in_data* u_transcript.challenge_beat*  \
+                               tr_out_data_out * tr_out_data*  \
+                               burst_slot_to_issue u_fold_unit.burst_slot* u_fold_unit.issue_*  \
+                               weight_difference * u_fold_unit.difference_*  \
+                               multiplier_level_5 * *g_level?5?.g_cut*  \
+                               sram_reads macros *  \
+                               any * *
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -196,3 +214,12 @@ export ROUTED_PICTURE_LAYERS = M2 M3 M4 M5 M6 M7
 # Floorplan picture: width in pixels and the drawn size of a pin in um
 export FLOORPLAN_PICTURE_WIDTH = 1200
 export FLOORPLAN_PIN_SIZE      = 2.0
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# A grade's own settings replace those above; without GRADE none applies.
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif

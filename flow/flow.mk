@@ -54,29 +54,30 @@ GRID_SETTINGS      = GRID_PIN_LAYER GRID_STRAPS GRID_MACRO_STRAPS GRID_CUT_PITCH
                      GRID_RESISTANCE_M8 GRID_RESISTANCE_M9
 SWAP_SETTINGS      = SCAN_ENABLE
 STITCH_SETTINGS    = SCAN_CHAINS SCAN_IN SCAN_OUT SCAN_AVOID_LAST
-PLACE_SETTINGS     = PLACE_DENSITY MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER
+PLACE_SETTINGS     = PLACE_DENSITY MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 REPAIR_SETTINGS    = PORT_BUFFER SCAN_ENABLE REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_SETUP_MARGIN REPORT_PATHS
 
-$(eval $(call flow_stage,1_floorplan,floorplan,$(SYNTH_NETLIST) $(FLOW_SDC) $(OUTLINE_FILE) $(PIN_PLAN) $(FLOW_VIEWS),$(FLOORPLAN_SETTINGS),))
+$(eval $(call flow_stage,1_floorplan,floorplan,$(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(OUTLINE_FILE) $(PIN_PLAN) $(FLOW_VIEWS),$(FLOORPLAN_SETTINGS),))
 $(eval $(call flow_stage,2_grid,power_grid,,$(GRID_SETTINGS),1_floorplan))
 $(eval $(call flow_stage,3_scan_swap,scan_swap,,$(SWAP_SETTINGS),2_grid))
-$(eval $(call flow_stage,4_global_place,global_place,$(FLOW_SDC),$(PLACE_SETTINGS),3_scan_swap))
+$(eval $(call flow_stage,4_global_place,global_place,$(FLOW_SDC) $(FLOW_SDC_SOURCES),$(PLACE_SETTINGS),3_scan_swap))
 $(eval $(call flow_stage,5_scan_stitch,scan_stitch,,$(STITCH_SETTINGS),4_global_place))
-$(eval $(call flow_stage,6_detail_place,detail_place,$(FLOW_SDC),$(PLACE_SETTINGS) $(REPAIR_SETTINGS),5_scan_stitch))
+$(eval $(call flow_stage,6_detail_place,detail_place,$(FLOW_SDC) $(FLOW_SDC_SOURCES),$(PLACE_SETTINGS) $(REPAIR_SETTINGS),5_scan_stitch))
 
 # ----------------------------------------------------------------------------
 # Clock tree and routing stages
 # ----------------------------------------------------------------------------
 
 SCENE_SETTINGS     = FLOW_CORNERS FLOW_MODES FLOW_SCENES SETUP_SCENE TYPICAL_SCENE HOLD_SCENES REPORT_SCENES CLOCK_PORTS PORT_PATHS \
-                     REPORT_PATHS MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER MACRO_MASTERS SCAN_ENABLE
+                     REPORT_PATHS MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER MACRO_MASTERS SCAN_ENABLE \
+                     DONT_USE_CELLS
 CTS_SETTINGS       = CTS_BUFFERS CTS_ROOT_BUFFER MACRO_CLOCK_PIN CTS_MAX_SKEW CTS_MAX_SLEW CTS_WIRE_LAYER \
                      CLOCK_TRUNK_LAYERS CLOCK_TRUNK_WIDTH CLOCK_TRUNK_SPACING CTS_SETUP_MARGIN HOLD_MARGIN
 
 # Every corner's Liberty and every mode's constraints time the stages from
 # the clock tree on.
 SCENE_VIEWS        = $(KIT_DIR)/views.hash
-SCENE_SDC          = $(FLOW_SDC) $(SHIFT_SDC) constraints/common.sdc /opt/signoff/sdc.tcl
+SCENE_SDC          = $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(SHIFT_SDC) /opt/signoff/sdc.tcl
 SCENE_INPUTS       = flow/scenes.tcl $(SCENE_VIEWS) $(SCENE_SDC)
 EXTRACTION_RULES   = $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -150,7 +151,7 @@ FORCE:
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan grid place clock-tree global-route detail-route eco finish gds flow-ci outline check-floorplan check-floorplan-bad \
+.PHONY: path-classes port-paths floorplan grid place clock-tree global-route detail-route eco finish gds flow-ci outline check-floorplan check-floorplan-bad \
         check-pins-stable test-compare-pins flow-guards layout-picture flow-times
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -275,6 +276,18 @@ doc/layout_placed.png: $(FLOW_DIR)/6_detail_place.def flow/picture.tcl
 doc/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) \
 	  PICTURE_LAYERS="$(ROUTED_PICTURE_LAYERS)" $(OPENROAD) -gui flow/picture.tcl
+
+# ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+
+# The worst setup path of each class of late paths of the final layout, on
+# the extraction that the finish stage times with; FLOW_DIR may name an
+# earlier build.
+path-classes:
+	PATH_CLASSES_STAGE=11_finish PATH_CLASSES_SPEF=$(FLOW_DIR)/10_eco.spef PATH_CLASSES_REPORT=$(FLOW_DIR)/final_classes.rpt \
+	  $(PNR) flow/path_classes.tcl > $(FLOW_DIR)/final_classes.log 2>&1 || { tail -n 20 $(FLOW_DIR)/final_classes.log; exit 1; }
+	@cat $(FLOW_DIR)/final_classes.rpt
 
 # ----------------------------------------------------------------------------
 # Port paths

@@ -69,6 +69,7 @@ proc define_corner_scenes {} {
 proc load_stage_scenes {stage} {
     read_corner_views
     read_db [setting FLOW_DIR]/$stage.odb
+    apply_step_limits
     if {[info exists ::env(GUARD_DAMAGE)] && $::env(GUARD_DAMAGE) ne ""} {
         source $::env(GUARD_DAMAGE)
     }

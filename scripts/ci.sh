@@ -54,8 +54,14 @@ step reset_x_fails   make test-reset-x
 step views_fail      make test-check-views
 step signoff_early   signoff_step --early build/flow/6_detail_place.def
 
+# The 1.2 GHz grade: its design description, synthesis and placement in
+# build/1g2, and its sign-off configuration's early checks.
+step grade_design    make check-grade-design test-grade-design
+step grade_place     make GRADE=1g2 views synth place
+step grade_early     signoff run signoff/moguer_sce_1g2.toml --early build/1g2/flow/6_detail_place.def
+
 wait $function_job
-grep -h '^SIGNOFF' build/ci/signoff_function.log build/ci/signoff_early.log 2>/dev/null
+grep -h '^SIGNOFF' build/ci/signoff_function.log build/ci/signoff_early.log build/ci/grade_early.log 2>/dev/null
 
 # The background step counted in its own shell, so count it from its log.
 if grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' build/ci/signoff_function.log; then
