@@ -53,10 +53,12 @@ include tools/tools.mk
 
 # A stamp holds a hash of its inputs and settings and is rewritten only when
 # that hash changes, so a stage reruns on new content and never on a new date.
+# Each call writes its own temporary file, so that two builds side by side
+# (the grades in CI) can stamp the shared cell views at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.$$$$$$$$; \
+	 if cmp -s $@.$$$$$$$$ $@; then rm $@.$$$$$$$$; else mv $@.$$$$$$$$ $@; fi
 endef
 
 FORCE:

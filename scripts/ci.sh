@@ -43,6 +43,19 @@ step model_self_test python3 model/sce_model.py --self-test
 step model_cases     python3 model/sce_model.py --check tests/cases
 step unit_benches    tb/unit/run.sh
 step views_synth     make views synth
+
+# The 1.2 GHz grade runs beside the default's layout steps, once the cell
+# views stand: its design description, synthesis and placement in
+# build/1g2, and its sign-off configuration's early checks. Its steps
+# count in their own shell, so their results are read from its output.
+grade_chain() {
+  step grade_design  make check-grade-design test-grade-design
+  step grade_place   make GRADE=1g2 synth place
+  step grade_early   signoff run signoff/moguer_sce_1g2.toml --early build/1g2/flow/6_detail_place.def
+}
+grade_chain > "$log_dir/grade_chain.out" 2>&1 &
+grade_job=$!
+
 step cell_list_fails make test-cell-list
 step flow_place      make flow-ci
 step cell_list_place make check-list NETLIST=build/flow/6_detail_place.v
@@ -54,11 +67,16 @@ step reset_x_fails   make test-reset-x
 step views_fail      make test-check-views
 step signoff_early   signoff_step --early build/flow/6_detail_place.def
 
-# The 1.2 GHz grade: its design description, synthesis and placement in
-# build/1g2, and its sign-off configuration's early checks.
-step grade_design    make check-grade-design test-grade-design
-step grade_place     make GRADE=1g2 views synth place
-step grade_early     signoff run signoff/moguer_sce_1g2.toml --early build/1g2/flow/6_detail_place.def
+wait $grade_job
+cat "$log_dir/grade_chain.out"
+for name in grade_design grade_place grade_early; do
+  if grep -q "^PASS  $name " "$log_dir/grade_chain.out"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+done
 
 wait $function_job
 grep -h '^SIGNOFF' build/ci/signoff_function.log build/ci/signoff_early.log build/ci/grade_early.log 2>/dev/null
