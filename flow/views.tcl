@@ -24,7 +24,7 @@ source [setting PLATFORM_DIR]/setRC.tcl
 set mode [setting VIEW_MODE]
 set ::views_without_driver 1
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [dict get [setting FLOW_MODES] $mode]
 set_propagated_clock [all_clocks]
 read_spef [setting FLOW_DIR]/final.spef
 
