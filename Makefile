@@ -363,6 +363,20 @@ signoff: synth gds handoff
 	 exit $$status
 
 # ----------------------------------------------------------------------------
+# The grades side by side
+# ----------------------------------------------------------------------------
+
+# After both grades' sign-off runs and hand-off views: their main figures in
+# one table, runs/grade_compare.rst, which is committed with the records.
+.PHONY: grade-compare
+grade-compare:
+	python3 scripts/grade_compare.py --names "Release 1.1, 943 ps" "Grade 1.2 GHz, 833 ps" \
+	  --reports build/signoff/$(TOP)/report.json build/signoff/$(TOP)_1g2/report.json \
+	  --lists build/views/lists build/1g2/views/lists --builds build build/1g2 \
+	  --figures build/flow/11_finish.figures build/1g2/flow/11_finish.figures \
+	  --command "make grade-compare (scripts/grade_compare.py)" --out runs/grade_compare.rst
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

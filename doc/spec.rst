@@ -262,6 +262,14 @@ The constraints name two clocks, clk at 943 ps and pclk at 5.0 ns, which
 are asynchronous to each other. Uncertainty is 28 ps for setup and 8 ps for
 hold on every clock in every mode.
 
+The 1.2 GHz speed grade (``make GRADE=1g2``) runs clk at 833 ps at SS in
+func mode, with the same design, outline, macro placement, power grid,
+pins, port budgets in ps, uncertainty and derates, and the same 10 ns in
+scan shift. Its constraints (constraints/func_1g2.sdc) differ from the
+release's only in the period, since both read the functional mode from
+one file. Its port-register skew is held to 5 % of its own period,
+41.7 ps.
+
 5.2 Crossings
 -------------
 
@@ -410,6 +418,9 @@ APB port                      5000 − 2000 − 28 = 2,972 ps inside the block
 ============================= =====================================================================
 
 The macro access figure is the typical view's 218 ps with a 10% derate.
+At the 1.2 GHz grade's 833 ps, each budget inside the block is 110 ps
+shorter: 515 ps for the fold-buffer read, 425 ps for the pk port and
+335 ps for the tr port.
 
 7.2 Latency
 -----------
