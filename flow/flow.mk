@@ -262,7 +262,13 @@ flow-guards:
 # Picture
 # ----------------------------------------------------------------------------
 
+# A grade shares the floorplan and pins, and gets a picture of its own
+# routed layout.
+ifeq ($(GRADE),)
 layout-picture: doc/layout_placed.png doc/layout.png doc/floorplan.png
+else
+layout-picture: doc/layout_$(GRADE).png
+endif
 
 # Macros, the logic band and the signal pins of the final layout, legible
 # at the README's size
@@ -273,7 +279,7 @@ doc/floorplan.png: $(FLOW_DIR)/final.def flow/picture_floorplan.py
 doc/layout_placed.png: $(FLOW_DIR)/6_detail_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) $(OPENROAD) -gui flow/picture.tcl
 
-doc/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
+doc/layout.png $(if $(GRADE),doc/layout_$(GRADE).png): $(FLOW_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) \
 	  PICTURE_LAYERS="$(ROUTED_PICTURE_LAYERS)" $(OPENROAD) -gui flow/picture.tcl
 

@@ -17,7 +17,7 @@ bit for bit, and every figure below equals so-02's.
 
 The commit that adds runs/signoff.csv (written by this run through
 ``--record``) and the release documents changes no file that the build
-reads. It is release 1.0, tagged v1.0, and the release bars were then
+reads. It is release 1.0, and the release bars were then
 applied to it with ``signoff run signoff/moguer_sce.toml --release``
 (section 3).
 
@@ -80,7 +80,7 @@ Workload                       64,834 slice cycles at 4 multipliers, latency 19
 3 Runs on the release commit
 ============================
 
-The release commit ce1d15c, tagged v1.0, was checked out in the same
+The release commit ce1d15c was checked out in the same
 folder. An earlier start there had been stopped while make rewrote a
 stage signature, so the stages from the floorplan on ran again; they gave
 the same final DEF (SHA-256 43b3272485b3...) and views as rel-1. Two

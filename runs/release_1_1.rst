@@ -17,7 +17,7 @@ and every layout figure below equals so-03's (runs/pins_01.rst).
 
 The commit that adds runs/signoff.csv (written by this run through
 ``--record``) and the release documents changes no file that the build
-reads. It is release 1.1, tagged v1.1, and the release bars were then
+reads. It is release 1.1, and the release bars were then
 applied to it with ``signoff run signoff/moguer_sce.toml --release``
 (section 3).
 
@@ -86,7 +86,7 @@ Workload                       64,834 slice cycles at 4 multipliers, latency 19
 3 Runs on the release commit
 ============================
 
-The release commit 5b19508, tagged v1.1, was checked out in the same
+The release commit 5b19508 was checked out in the same
 folder. ``make signoff`` there ran every stage from the floorplan on
 again, although no input had changed: on the clean checkout make had
 found build/kit empty when it started, so the stages' signatures of
