@@ -37,7 +37,7 @@ MACROS       := $(call design_field,macros)
 SIGNOFF_NAME   = $(TOP)$(if $(GRADE),_$(GRADE))
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 
-SDC_FILES     = $(FLOW_SDC) constraints/func_mode.sdc constraints/shift.sdc constraints/common.sdc
+SDC_FILES     = $(SYNTH_SDC) constraints/func_mode.sdc constraints/shift.sdc constraints/common.sdc
 APPROVED     := $(KIT)/approved_cells.txt
 MACRO_COUNT  := 23
 
@@ -149,7 +149,7 @@ $(SYNTH)/synth.hash: $(APPROVED) FORCE
 	$(call stamp,design.json $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(KIT)/views.hash,$(TOOL_VERSIONS))
 
 $(SYNTH)/$(TOP).synth.v: $(SYNTH)/synth.hash
-	$(call synthesize,$(FLOW_SDC),$(SYNTH))
+	$(call synthesize,$(SYNTH_SDC),$(SYNTH))
 
 $(SYNTH)/cell_list.hash: $(SYNTH)/$(TOP).synth.v FORCE
 	$(call stamp,$(SYNTH)/$(TOP).synth.v $(APPROVED) scripts/check_cell_list.tcl)

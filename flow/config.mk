@@ -12,6 +12,9 @@ export DESIGN_TOP            = moguer_sce
 BUILD                       ?= build
 export SYNTH_NETLIST         = $(BUILD)/synth/moguer_sce.synth.v
 export FLOW_SDC              = constraints/func.sdc
+# Synthesis takes the grade's functional constraints too; guard cases that
+# change FLOW_SDC leave it alone
+SYNTH_SDC                    = constraints/func.sdc
 # Files that the functional constraints read in turn
 FLOW_SDC_SOURCES             = constraints/func_mode.sdc constraints/common.sdc
 export FLOW_DIR              = $(BUILD)/flow
