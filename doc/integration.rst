@@ -25,7 +25,8 @@ finish report, "views" the hand-off views, "list check" the approved-list
 reports, "scan check" the scan shift simulation of the final netlist and
 "view check" ``make check-views`` on the views. A later run replaces the
 figures row by row. Requirements that come from the specification carry
-no run.
+no run. Sections 1 to 6 describe release 1.1 at 943 ps; section 7
+describes the 1.2 GHz speed grade, which shares its abstract.
 
 1 Placement
 ===========
@@ -431,3 +432,123 @@ Glitch power     rel-1.1 sign-off       Power leaves out glitches, since the wor
 At-speed capture Specification          Capture at the mission clock is not constrained. Scan is timed at
                                         10 ns in shift and capture alike.
 ================ ====================== ===================================================================
+
+7 Speed grade 1.2 GHz
+=====================
+
+7.1 What the grade is
+---------------------
+
+The 1.2 GHz grade is the same block closed at a core period of 833 ps at
+SS in mission mode: the same RTL, outline, macro placement, power grid,
+pin plan and abstract, built by ``make GRADE=1g2`` into build/1g2. Its
+abstract is release 1.1's views/moguer_sce.lef: the grade's sign-off
+holds the LEF that its hand-off writes to the committed one, byte for
+byte, so the chip can place either grade in the same place without a
+change to its floorplan or routing. Its timing views are its own, in
+views/1g2 (SS, TT and FF), as are its netlist, SPEF, GDS and the SDC of
+each mode, which ``make GRADE=1g2 handoff`` writes into build/1g2/views.
+
+The grade differs from release 1.1 only in these layout settings
+(Moguer-SCE runs, runs gr-01 and gr-02): the clock tree is built of SLVT
+buffers, every flop stays an LVT scan flop, and the hold repairs keep
+12 ps of margin in place of 15 and 16. Port budgets in ps, uncertainty,
+derates, the APB clock and the 10 ns of scan shift are release 1.1's.
+
+Figures of this section come from run rel-1.2, the grade's release run:
+``make GRADE=1g2 signoff RECORD=1`` on a clean checkout, which rebuilt
+the layout of run gr-02 bit for bit (final DEF 1cde527cea92).
+
+7.2 Timing
+----------
+
+====================== ============ ============ ============ ==================
+Slack                  SS           TT           FF           Run
+====================== ============ ============ ============ ==================
+Setup, mission         +51.2 ps     +116.3 ps    +141.4 ps    rel-1.2 sign-off
+Setup, shift (10 ns)   +4.21 ns     +4.75 ns     +5.05 ns     rel-1.2 sign-off
+Hold, mission          +35.9 ps     +20.5 ps     +11.0 ps     rel-1.2 sign-off
+Hold, shift            +35.9 ps     +21.8 ps     +10.8 ps     rel-1.2 sign-off
+====================== ============ ============ ============ ==================
+
+TNS is 0 in every mode and corner. The worst setup path at SS runs from
+u_weight_gen.active to u_fold_unit.issue_b[107], the select of the fold
+unit's operands. The worst hold at FF is pk_data[115] to
+u_load_unit.beat_data[115]. Hold at FF keeps 10.8 ps, 5.2 ps less than
+release 1.1, which leaves 4.8 to 6.8 ps after the 4 to 6 ps that flat
+chip timing takes off (section 3.2).
+
+The mean clock arrival of clk is 383.5 ps at SS, 305.2 ps at TT and
+263.4 ps at FF, and that of pclk 110.2, 81.9 and 66.4 ps (rel-1.2
+sign-off). The clock skew is 49.4 ps at SS, the clock slew at TT 39.2 ps,
+and the port-register skew 26.2 ps at its worst corner, against the
+grade's limit of 41.7 ps (5 % of 833 ps).
+
+7.3 Port timing
+---------------
+
+The top's shares of the ports are release 1.1's in ps (section 3.1), so
+110 ps less is left inside the block at each core-clock port:
+
+============== ======= ========================= ==============================
+Ports          Clock   Top's share, max (ps)     Left inside the block (ps)
+============== ======= ========================= ==============================
+pk_*           clk     380                       425
+tr_*           clk     470                       335
+apb_*          pclk    2,000                     2,972
+scan_*         clk     333.2 (40 % of 833)       --
+rst_n          clk     833 from the pin          --
+============== ======= ========================= ==============================
+
+The view check reads the grade's Liberty views against these budgets
+(rel-1.2 view check):
+
+============================ ========= ===================== ==================
+Margin                       Value     Where                 Run
+============================ ========= ===================== ==================
+Input setup, SS (views)      +83.9 ps  tr_in_data[123]       rel-1.2 view check
+Input hold, FF (views)       +28.5 ps  pk_data[45]           rel-1.2 view check
+Output setup, SS (views)     +100.8 ps tr_out_data[0]        rel-1.2 view check
+Output hold, FF (views)      +47.9 ps  apb_prdata[31]        rel-1.2 view check
+============================ ========= ===================== ==================
+
+The latest clock-to-output on tr_out_data is 617.7 ps at SS and 381.9 ps
+at FF in the grade's Liberty.
+
+7.4 Power and leakage
+---------------------
+
+Power is measured as in section 4.2, on the workload at TT. The grade
+runs the same workload in fewer nanoseconds, so its power is higher and
+its energy lower.
+
+================================== ============== ============== ================
+Figure                             Release 1.1    Grade 1.2 GHz  Run
+================================== ============== ============== ================
+Total, one copy                    168.0 mW       182.3 mW       rel-1.1, rel-1.2
+SRAM macros                        136.2 mW       144.6 mW       rel-1.1, rel-1.2
+Clock network                      6.1 mW         7.2 mW         rel-1.1, rel-1.2
+Leakage                            3.01 mW        3.05 mW        rel-1.1, rel-1.2
+Workload length                    63.5 us        56.2 us        rel-1.1, rel-1.2
+Workload energy                    10.67 uJ       10.24 uJ       rel-1.1, rel-1.2
+================================== ============== ============== ================
+
+The grade costs 14.3 mW (8.5 %) a copy, 0.46 W over 32 copies, of which
+8.4 mW is the macros' higher access rate and 1.1 mW the faster clock.
+Leakage at TT rises by 0.04 mW (1.5 %) with the LVT flops and the SLVT
+tree.
+
+The static drop at that power is 1.30 % (9.1 mV) on VDD, worst at
+u_index_translator.u_prefix.u_macro, and 1.04 % (7.3 mV) on VSS, worst
+at clkbuf_macro_u_entry_store_u_bank1_u_macro16419, which leaves 1.70 %
+and 1.96 % of the 3 % budget for the chip's grid (rel-1.2 sign-off).
+
+7.5 Limits of the grade
+-----------------------
+
+The limits of section 6 hold for the grade too, with these figures: hold
+at FF keeps 10.8 ps (section 7.2), and the SRAM figures are estimates
+from typical-only views, so the SRAM reads at 833 ps (+81.8 ps in the
+flow, run gr-02) rest on them. The grade's Liberty views describe the
+grade's own layout: the top times each copy with the views of the grade
+that it places.

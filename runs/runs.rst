@@ -15,7 +15,15 @@ the clock balance was first tried. rel-1 is the release run of release
 1.0. so-03 rebuilt the layout on the fixed pin plan, and rel-1.1, the
 release run of release 1.1, rebuilt it from a clean checkout; each
 release run's figures ``make signoff RECORD=1`` wrote to
-runs/signoff.csv. A record of each run with its cause and fix is in the
+runs/signoff.csv. The gr- runs and rel-1.2 are the 1.2 GHz speed grade
+at 833 ps (``make GRADE=1g2``): gr-01 took the grade's netlist through
+release 1.1's flow, gr-02 added the grade's layout settings, and rel-1.2,
+the grade's release run, rebuilt gr-02 from a clean checkout. The gr-
+rows give the flow's finish report on the sign-off extraction and
+rel-1.2 the sign-off command's. The overflow column counts gcell edges
+over capacity with no free track; the global routes of gr-01 and gr-02
+had 166 and 150 edges over the adjusted capacity, all with free tracks
+(rel-1.1: 171). A record of each run with its cause and fix is in the
 file named in the last column.
 
 ======= ============= ===== === ===== ======== === ===== ========== ========================
@@ -32,4 +40,7 @@ so-02   sign-off      +52.9 0   +16.0 0        0   63474 40,913     signoff_02.r
 rel-1   release       +52.9 0   +16.0 0        0   63474 40,913     release_1.rst
 so-03   sign-off      +66.9 0   +16.1 0        0   63260 40,860     pins_01.rst
 rel-1.1 release       +66.9 0   +16.1 0        0   63260 40,860     release_1_1.rst
+gr-01   GDS, 833 ps   +46.2 0   +16.1 0        0   64391 41,055     grade_01.rst
+gr-02   GDS, 833 ps   +49.8 0   +12.2 0        0   65449 41,064     grade_01.rst
+rel-1.2 release, 833  +51.2 0   +10.8 0        0   65449 41,064     release_1_2.rst
 ======= ============= ===== === ===== ======== === ===== ========== ========================

@@ -16,3 +16,20 @@ moguer_sce,slice_cycles_at_four_multipliers,64834
 moguer_sce,synth_cells,51711
 moguer_sce,timed_endpoints,57301
 moguer_sce,wire_length_um,939338
+moguer_sce_1g2,bench_eval_latency,19
+moguer_sce_1g2,bench_multipliers,4
+moguer_sce_1g2,bench_slice_cycles,64834
+moguer_sce_1g2,cell_area_um2,9364.17
+moguer_sce_1g2,core_area_um2,74915.9
+moguer_sce_1g2,die_area_um2,78137.5
+moguer_sce_1g2,excepted_endpoints,385
+moguer_sce_1g2,exceptions,14
+moguer_sce_1g2,hold_slack_ns,0.01077
+moguer_sce_1g2,max_delays_ns,15.833
+moguer_sce_1g2,period_ns,0.833
+moguer_sce_1g2,power_mw,182.27
+moguer_sce_1g2,setup_slack_ns,0.051223
+moguer_sce_1g2,slice_cycles_at_four_multipliers,64834
+moguer_sce_1g2,synth_cells,52037
+moguer_sce_1g2,timed_endpoints,57301
+moguer_sce_1g2,wire_length_um,933012
