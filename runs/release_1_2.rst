@@ -125,7 +125,33 @@ pk_data[115] to u_load_unit.beat_data[115].
 3 Runs on the release commit
 ============================
 
-The release commit is checked by the grade's ``make GRADE=1g2 signoff``
-and the default ``make signoff``, which compare the record, and by
-``signoff run --release`` on both configurations; the commit after it
-adds their results here.
+The release commit 06dcfab was pulled into the checkout of rel-1.2,
+into which the default build of the second checkout (final DEF
+43e70cec20b7..., release 1.1's) had been copied. Neither make call
+redid a stage: the grade's and the default's stage signatures at the
+release commit equal those of the builds. The runs gave:
+
+::
+
+   make signoff                                    (35 minutes)
+   PASS  rebuilt      4 of 4 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS moguer_sce: 31 passed; not applicable: frozen, antenna, levels
+   (make exit 0: every own check passed)
+
+   make GRADE=1g2 signoff                          (35 minutes)
+   PASS  rebuilt      4 of 4 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS moguer_sce_1g2: 31 passed; not applicable: frozen, antenna, levels
+   (make exit 0: every own check passed, view check 0 of 35 items failed)
+
+   signoff run signoff/moguer_sce_1g2.toml --release     (29 minutes)
+   SIGNOFF PASS moguer_sce_1g2: 31 passed; not applicable: frozen, antenna, levels
+
+   signoff run signoff/moguer_sce.toml --release         (34 minutes)
+   SIGNOFF PASS moguer_sce: 31 passed; not applicable: frozen, antenna, levels
+
+The record checks compared each run's figures with its own rows of
+runs/signoff.csv and found all 19 within their bounds. runs/grade_compare.rst
+sets the two grades' figures side by side, from the reports of the two
+``make signoff`` runs, which scripts/grade_compare.py read.
