@@ -27,7 +27,7 @@ define synthesize
 	rm -f $(2)/$(TOP).synth.v
 	/usr/bin/time -f '%e s wall, %U s user, %M kB peak' -o $(2)/synth.time \
 	  gatesyn --run-record $(2)/synth.run.json $(SYNTH_SCRIPT) \
-	  design.json $(KIT) $(PLATFORM_DIR) $(1) $(2) > $(2)/synth.log 2>&1 \
+	  $(DESIGN) $(KIT) $(PLATFORM_DIR) $(1) $(2) > $(2)/synth.log 2>&1 \
 	  || { tail -n 40 $(2)/synth.log; exit 1; }
 	@grep -h 'FLOW-040\|PROOF-001' $(2)/synth.log
 	@cat $(2)/synth.time
