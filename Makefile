@@ -19,22 +19,36 @@ ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE) is not a speed grade of this block; the grades are: $(GRADES))
 endif
 endif
-BUILD        := build$(if $(GRADE),/$(GRADE))
-REAL_BUILD   := $(realpath build)$(if $(GRADE),/$(GRADE))
+
+# Functional ECO. ECO=rev2 patches the grade's finished layout for revision
+# 2 in a build folder of its own (build/rev2, build/1g2/rev2), from the RTL
+# and testbench patches in eco/rev2; flow/func_eco.mk holds its stages.
+ECOS         := rev2
+ECO          ?=
+ifneq ($(ECO),)
+ifeq ($(filter $(ECO),$(ECOS)),)
+$(error ECO=$(ECO) is not a revision of this block; the revisions are: $(ECOS))
+endif
+endif
+BASE_BUILD   := build$(if $(GRADE),/$(GRADE))
+BUILD        := $(BASE_BUILD)$(if $(ECO),/$(ECO))
+REAL_BUILD   := $(realpath build)$(if $(GRADE),/$(GRADE))$(if $(ECO),/$(ECO))
 # The approved cell views serve every grade.
 KIT          := build/kit
 SYNTH        := $(BUILD)/synth
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# design.json
-design_field = $(shell echo 'package require json; puts [join [dict get [json::json2dict [read [open design.json]]] $(1)]]' | tclsh)
+# The design description: design.json, or the revision's, which names the
+# patched sources in the build folder
+DESIGN       := design$(if $(ECO),$(if $(GRADE),_$(GRADE))_$(ECO)).json
+design_field = $(shell echo 'package require json; puts [join [dict get [json::json2dict [read [open $(DESIGN)]]] $(1)]]' | tclsh)
 RTL_FILES    := $(call design_field,files)
 RTL_INCLUDES := $(call design_field,inc)
 MACROS       := $(call design_field,macros)
 
 # The sign-off configuration of the grade; the sign-off command writes its
 # reports to build/signoff/NAME.
-SIGNOFF_NAME   = $(TOP)$(if $(GRADE),_$(GRADE))
+SIGNOFF_NAME   = $(TOP)$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 
 SDC_FILES     = $(SYNTH_SDC) constraints/func_mode.sdc constraints/shift.sdc constraints/common.sdc
@@ -91,6 +105,66 @@ test-grade-design:
 	@echo "test-grade-design: $$(cat build/checks/grade_design/bad.log)"
 
 # ----------------------------------------------------------------------------
+# Design descriptions of the revisions
+# ----------------------------------------------------------------------------
+
+# A revision's design description, for each grade, is the grade's with the
+# sources patched in its build folder and its new bench runs. Each is
+# written by scripts/eco_design.py and committed; the check fails on any
+# drift, and its test on a planted copy that names the released bench.
+ECO_TESTS_rev2 := +test=apb_slice +test=apb_load
+ECO_DESIGN      = python3 scripts/eco_design.py
+eco_design_of   = design$(if $(2),_$(2))_$(1).json
+eco_base_of     = design$(if $(2),_$(2)).json
+eco_design_args = --design $(call eco_base_of,$(1),$(2)) --sources build$(if $(2),/$(2))/$(1)/src \
+                  $(addprefix --test ,$(ECO_TESTS_$(1))) --out $(call eco_design_of,$(1),$(2))
+
+.PHONY: eco-design check-eco-design test-eco-design
+eco-design:
+	@$(foreach eco,$(ECOS),$(foreach grade,_ $(GRADES),$(ECO_DESIGN) $(call eco_design_args,$(eco),$(filter-out _,$(grade))) &&)) true
+
+check-eco-design:
+	@$(foreach eco,$(ECOS),$(foreach grade,_ $(GRADES),$(ECO_DESIGN) $(call eco_design_args,$(eco),$(filter-out _,$(grade))) --check &&)) true
+
+test-eco-design:
+	@mkdir -p build/checks/eco_design
+	@sed 's|"build/rev2/src/tb/moguer_sce_tb.sv"|"tb/moguer_sce_tb.sv"|' design_rev2.json > build/checks/eco_design/design_rev2.json
+	@! $(ECO_DESIGN) $(subst --out design_rev2.json,--out build/checks/eco_design/design_rev2.json,$(call eco_design_args,rev2,)) --check \
+	   > build/checks/eco_design/bad.log
+	@grep -q '^eco design: FAIL, .* differs from design.json at line ' build/checks/eco_design/bad.log \
+	   || { cat build/checks/eco_design/bad.log; exit 1; }
+	@echo "test-eco-design: $$(cat build/checks/eco_design/bad.log)"
+
+# ----------------------------------------------------------------------------
+# Sources of a revision
+# ----------------------------------------------------------------------------
+
+# The released RTL and testbench stay as they are; a revision's patches are
+# applied to a copy in its build folder, which its design description names.
+ECO_SOURCES  = $(BUILD)/src
+ECO_PATCHES  = eco/$(ECO)/rtl.patch eco/$(ECO)/tb.patch
+
+.PHONY: eco-sources
+ifneq ($(ECO),)
+$(ECO_SOURCES)/patch.hash: FORCE
+	$(call stamp,$(ECO_PATCHES) $(sort $(wildcard rtl/*.sv)) tb/moguer_sce_tb.sv)
+
+$(ECO_SOURCES)/applied: $(ECO_SOURCES)/patch.hash
+	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb
+	mkdir -p $(ECO_SOURCES)/tb
+	cp -r rtl $(ECO_SOURCES)/
+	cp tb/moguer_sce_tb.sv $(ECO_SOURCES)/tb/
+	@for patch in $(ECO_PATCHES); do \
+	   patch -p1 -d $(ECO_SOURCES) < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
+	 done
+	touch $@
+
+$(filter $(ECO_SOURCES)/%,$(RTL_FILES)): $(ECO_SOURCES)/applied ;
+
+eco-sources: $(ECO_SOURCES)/applied
+endif
+
+# ----------------------------------------------------------------------------
 # Approved cell views
 # ----------------------------------------------------------------------------
 
@@ -145,8 +219,8 @@ test-cell-list: $(APPROVED)
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(SYNTH)/synth.hash: $(APPROVED) FORCE
-	$(call stamp,design.json $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(KIT)/views.hash,$(TOOL_VERSIONS))
+$(SYNTH)/synth.hash: $(APPROVED) $(if $(ECO),$(ECO_SOURCES)/applied) FORCE
+	$(call stamp,$(DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(KIT)/views.hash,$(TOOL_VERSIONS))
 
 $(SYNTH)/$(TOP).synth.v: $(SYNTH)/synth.hash
 	$(call synthesize,$(SYNTH_SDC),$(SYNTH))
@@ -169,7 +243,7 @@ EQ_NETLIST ?= $(SYNTH)/$(TOP).synth.v
 EQ_DIR     := $(REAL_BUILD)/synth/eq/$(basename $(notdir $(EQ_NETLIST)))
 
 $(EQ_DIR).hash: $(EQ_NETLIST) FORCE
-	$(call stamp,$(EQ_NETLIST) $(SYNTH)/stages/ladder.txt design.json $(RTL_FILES) tools/tools.mk tools/strip_port.tcl $(KIT)/views.hash,$(TOOL_VERSIONS))
+	$(call stamp,$(EQ_NETLIST) $(SYNTH)/stages/ladder.txt $(DESIGN) $(RTL_FILES) tools/tools.mk tools/strip_port.tcl $(KIT)/views.hash,$(TOOL_VERSIONS))
 
 $(EQ_DIR).pass: $(EQ_DIR).hash
 	$(call check_equivalence,$(EQ_NETLIST),$(SYNTH)/stages,$(EQ_DIR))
@@ -209,7 +283,7 @@ check-scan-shift:
 	  --report $(CHECKS)/scan_shift/$(SCAN_NAME).rpt
 
 check-reset-x:
-	$(CHECK_RESET) --design design.json --build $(CHECKS)/reset_x/rtl --report $(CHECKS)/reset_x/rtl.rpt
+	$(CHECK_RESET) --design $(DESIGN) --build $(CHECKS)/reset_x/rtl --report $(CHECKS)/reset_x/rtl.rpt
 	$(CHECK_RESET) --netlist $(RESET_NETLIST) --build $(CHECKS)/reset_x/$(RESET_NAME) \
 	  --report $(CHECKS)/reset_x/$(RESET_NAME).rpt
 
@@ -242,6 +316,24 @@ test-scan-shift:
 
 test-reset-x:
 	$(call expect_failures,$(CHECK_RESET),tests/cases/reset_x_bad,$(CHECKS)/reset_x,test-reset-x)
+
+# ----------------------------------------------------------------------------
+# Testbench runs in the simulator
+# ----------------------------------------------------------------------------
+
+# Every run of the design description's bench, which must pass. With a
+# revision, bench-released runs its bench on the released RTL, where each
+# run must fail on the checks that the revision added.
+RUN_BENCH = python3 scripts/run_bench.py --design $(DESIGN) --simulator $(SIMULATOR) --threads $(CHECK_THREADS) \
+            --kit-models $(KIT_MODELS)
+
+.PHONY: bench bench-released
+bench: $(if $(ECO),$(ECO_SOURCES)/applied)
+	$(RUN_BENCH) --build $(CHECKS)/bench/own --report $(CHECKS)/bench/own.rpt
+
+bench-released: $(if $(ECO),$(ECO_SOURCES)/applied)
+	$(if $(ECO),,@echo "bench-released: set ECO to run a revision's bench on the released RTL"; exit 1)
+	$(RUN_BENCH) --rtl-dir rtl --expect-fail --build $(CHECKS)/bench/released --report $(CHECKS)/bench/released.rpt
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -280,13 +372,15 @@ handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.spef
 	@ls $(VIEW_DIR)
 
 # The abstract and the timing models of the released layout are committed.
-# A speed grade commits its own timing models in views/GRADE; its abstract
-# must equal release 1.1's, which its sign-off compares, so none is copied.
-COMMITTED_VIEWS = views$(if $(GRADE),/$(GRADE))
+# A speed grade or a revision commits its own timing models in views/GRADE,
+# views/ECO or views/GRADE_ECO; its abstract must equal release 1.1's, which
+# its sign-off compares, so none is copied.
+VIEW_VARIANT    = $(subst $(space),_,$(strip $(GRADE) $(ECO)))
+COMMITTED_VIEWS = views$(if $(VIEW_VARIANT),/$(VIEW_VARIANT))
 
 release-views: handoff
 	@mkdir -p $(COMMITTED_VIEWS)
-	cp $(if $(GRADE),,$(VIEW_DIR)/moguer_sce.lef) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/moguer_sce_$(corner).lib) $(COMMITTED_VIEWS)/
+	cp $(if $(VIEW_VARIANT),,$(VIEW_DIR)/moguer_sce.lef) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/moguer_sce_$(corner).lib) $(COMMITTED_VIEWS)/
 
 # The views are read back as the chip reads them. Port budgets count from
 # the mean clock arrivals that the sign-off run reports.
@@ -346,8 +440,10 @@ test-check-views:
 # project's own checks on every netlist. A failing own check is reported
 # and the rest still run, so one pass shows every miss. RECORD=1 writes the
 # run's figures to runs/signoff.csv.
-LIST_NETLISTS = $(SYNTH)/$(TOP).synth.v $(FLOW_DIR)/5_scan_stitch.v $(FLOW_DIR)/7_clock_tree.v \
-                $(FLOW_DIR)/9_detail_route.v $(FLOW_DIR)/final.v
+LIST_NETLISTS = $(SYNTH)/$(TOP).synth.v \
+                $(if $(ECO),$(FLOW_DIR)/12_eco_patch.v $(FLOW_DIR)/13_eco_repair.v, \
+                  $(FLOW_DIR)/5_scan_stitch.v $(FLOW_DIR)/7_clock_tree.v $(FLOW_DIR)/9_detail_route.v) \
+                $(FLOW_DIR)/final.v
 
 .PHONY: signoff release-views
 signoff: synth gds handoff

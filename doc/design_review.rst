@@ -33,9 +33,9 @@ R5   High     Scan enable held in every mode, so registers behind clock     func
               gates went unclocked in shift                                 scan_mode and times scan_en                                  unclocked-register check after the
                                                                                                                                          clock tree (first full pass)
 R6   Medium   Round-1 evaluation latency was not measured and had two       The count starts at the last read of any memory and pauses   FIGURE eval_latency in every run;
-              products in series after the last read (26 cycles at L = 6)  on tr_out back-pressure; round 1 reads the last store word   test=stalls
+              products in series after the last read (26 cycles at L = 6)   on tr_out back-pressure; round 1 reads the last store word   test=stalls
                                                                             after its weights are formed
-R7   Medium   The latency record crossed bit by bit and could read back a   Multi-bit status crosses as held data under the request and  test=status; crossing check at sign-off
+R7   Medium   The latency record crossed bit by bit and could read back a   Multi-bit status crosses as held data under the request and  test=status; crossings at sign-off
               value it never held                                           acknowledge
 R8   Medium   Multiplier counts other than four missed the throughput goal  Packed issue with a partial sum per coefficient, built at    Unit bench of the multiply array at 3
               (92,000 to 120,000 against 84,000)                            three; open at five and six, where the array takes one       to 6; the goal at the chosen count,
@@ -63,3 +63,27 @@ S3   High     A core reset during a load left half-written tables that a    Each
 S4   Medium   A result sum of p could be sent as 0x7F000001, and inputs of  Every lane sent is canonical; every lane received is taken   test=values
               p or more were undefined                                      modulo p, bit 31 ignored
 ==== ======== ============================================================= ============================================================ ======================================
+
+3 Register faults of releases 1.1 and 1.2
+=========================================
+
+A read-through of the released RTL against the Moguer-SCE interface found
+two faults at the registers. The bench of revision 2 shows each on the
+released RTL, where every one of its runs fails, and each is fixed in
+revision 2 by a functional ECO on the routed layouts (Moguer-SCE
+interface, section 9).
+
+==== ======== ============================================================= ============================================================ ======================================
+Id   Severity Failing case                                                  Fix                                                          Covered by
+==== ======== ============================================================= ============================================================ ======================================
+E1   Medium   presetn alone pulsed for 30 ns while a slice runs with all    The slave holds apb_pready low for two pclk periods after    test=apb_slice (mid-slice and after
+              four tables valid: the first access after it, a STATUS read,  the APB reset, until the synchronizers carry the core's      it), test=apb_load (mid-load and a
+              returned 0x00000001 (core in reset, idle, no valid table)     state; the first access then reads 0x07A                     load waiting on the round-1 lock)
+              where 0x07A was due, since the status and core-reset
+              synchronizers restart with the APB domain
+E2   Low      LATENCY read 19 in rounds 2 to 12 and 15 in round 1, one      The latency count is loaded with 1 as it is armed, so it     Every run: the bench measures the
+              cycle less than the definition, which the bench measures as   counts the cycle after the read; the interface defines the   latency at the macros' enables and
+              20 and 16 from the macros' last read enable to the first      count with that cycle and the presentation cycle included    tr_out and compares every LATENCY
+              g(2) presentation                                             and the specification gives 20 and 16                        read with it
+==== ======== ============================================================= ============================================================ ======================================
+

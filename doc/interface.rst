@@ -7,8 +7,10 @@ Moguer-SCE interface
 ================================
 
 This document gives what is seen at the ports and registers of moguer_sce,
-fully enough to verify the block from. The arithmetic, the schedule and the
-budgets are in the Moguer-SCE specification.
+fully enough to verify the block from. It describes revision 2 of the
+block, released as 1.3; section 9 gives what releases 1.1 and 1.2 do
+differently. The arithmetic, the schedule and the budgets are in the
+Moguer-SCE specification.
 
 1 Ports
 =======
@@ -143,8 +145,9 @@ in the access cycle in which apb_pready is high. Plain register accesses
 end in their first access cycle. Commands (LOAD, START) and snapshot reads
 (LATENCY, CYCLES, DROPPED) hold apb_pready low until the core has answered
 over the command handshake, which takes about three pclk periods. While
-the APB domain is in reset apb_pready is low. apb_pslverr is valid in the
-cycle in which apb_pready is high.
+the APB domain is in reset, and for two pclk periods after it, apb_pready
+is low (section 8). apb_pslverr is valid in the cycle in which apb_pready
+is high.
 
 An access to an address that is not listed, a write to a read-only
 register and a refused command end with apb_pslverr high. A refused
@@ -159,7 +162,7 @@ listed read as zero and are ignored on write.
 ======= ========= ====== =========== ==========================================
 Address Name      Access Reset       Content
 ======= ========= ====== =========== ==========================================
-0x000   ID        RO     0x5CE0MM01  [31:16] 0x5CE0, [15:8] multipliers MM, [7:0] 0x01
+0x000   ID        RO     0x5CE0MM02  [31:16] 0x5CE0, [15:8] multipliers MM, [7:0] revision
 0x004   COLUMNS   RW     0           [8:0] column count C of the next slice
 0x008   LOAD      WO     --          Command: [1:0] target, [26:16] beat count
 0x00C   START     WO     --          Command: any write starts a slice
@@ -170,7 +173,8 @@ Address Name      Access Reset       Content
 0x020   VERDICT   RO     0           [2:0] verdict code of the last command
 ======= ========= ====== =========== ==========================================
 
-With four multipliers ID reads 0x5CE00401.
+With four multipliers ID reads 0x5CE00402. The revision field is 0x02 in
+revision 2 and 0x01 in releases 1.1 and 1.2.
 
 STATUS gathers single-bit state. Bits 0 to 7 are the core's state passed
 through two-flop synchronizers, so they lag it by up to three pclk periods
@@ -218,9 +222,13 @@ the core is in reset ends with apb_pslverr high and reads zero.
 LATENCY is the largest evaluation latency of the current slice, or of the
 last one once it has ended; it is cleared when a start is accepted. The
 evaluation latency of a round is the number of clk cycles from the cycle
-after its last memory read up to the cycle in which its g(2) beat is first
-presented on tr_out, less the cycles in which tr_out_valid is high and
-tr_out_ready is low. CYCLES counts clk cycles from the cycle after a start
+after its last memory read up to and including the cycle in which its g(2)
+beat is first presented on tr_out, less the cycles before that one in which
+tr_out_valid is high and tr_out_ready is low. The last memory read is the
+cycle in which the macro's enable is high at its clock edge: the entry
+store's in round 1, the fold buffers' in rounds 2 to 12. A last read in
+cycle 100 and a first presentation in cycle 120, with no stall between,
+give 20. CYCLES counts clk cycles from the cycle after a start
 is accepted up to the cycle in which the final weight is transferred, less
 the cycles in which a round waits for its challenge and those in which
 tr_out_valid is high and tr_out_ready is low. DROPPED counts discarded
@@ -273,5 +281,40 @@ withdraws a pending request. A running slice and an active load go on. A
 command that was pending when the APB reset came may still have been
 carried out by the core; the host learns the state from STATUS.
 
-An access in the first cycle after either reset ends is served once the
+After an APB reset the STATUS bits of the core (bits 0 to 7) must pass
+through their synchronizers again, which restart with the APB domain. The
+slave therefore holds apb_pready low for two pclk periods after the APB
+domain leaves reset, and serves an access only once the synchronizers carry
+the core's state. The first access after an APB reset alone thus reads the
+core as it is: with a slice running and all four tables valid, STATUS
+reads 0x07A. A host can read STATUS first to learn whether a command that
+was pending when presetn fell has been carried out.
+
+An access in the first cycle after a core reset ends is served once the
 synchronizer has released the domain.
+
+9 Revisions
+===========
+
+Revision 2 (release 1.3) is release 1.1 and the 1.2 GHz grade of release
+1.2 with three changes at the registers, made as a functional ECO on each
+released layout. The ports, the pin plan and the abstract are unchanged.
+The table gives each difference and the bench runs that tell the
+revisions apart, named by their plusargs.
+
+=============================== ============================== ============================== ==========================
+Behaviour                       Revision 2 (release 1.3)       Releases 1.1 and 1.2           Bench runs
+=============================== ============================== ============================== ==========================
+ID[7:0]                         0x02 (ID 0x5CE00402 at four    0x01 (ID 0x5CE00401)           every run
+                                multipliers)
+First access after an APB reset apb_pready low for two pclk    Served at once; STATUS reads   test=apb_slice,
+alone                           periods after the APB reset;   0x00000001 (core in reset,     test=apb_load
+                                STATUS reads the core's state  idle, no valid table) until
+                                                               the synchronizers refill
+LATENCY                         As defined in section 6: 16 in One cycle less: 15 in round 1, every run that reads
+                                round 1, 20 in rounds 2 to 12  19 in rounds 2 to 12           LATENCY
+=============================== ============================== ============================== ==========================
+
+Commands and snapshot reads wait for the acknowledge in either revision,
+so they were never served from unsettled state. Every other register,
+port and transfer behaves alike in both.

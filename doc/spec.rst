@@ -115,8 +115,12 @@ From the last memory read of a round's evaluate pass to the first cycle
 in which its g(2) beat is presented on tr_out takes at most 24 cycles, not
 counting cycles in which tr_out_valid is high and tr_out_ready is low. In
 round 1 the last pair's store word is read only after its weights are
-formed, so only base products follow the last read. The engine records
-the largest count of a slice in LATENCY.
+formed, so only base products follow the last read. Counted as the
+Moguer-SCE interface defines it (section 6), from the cycle after the read
+up to and including the first presentation, the engine takes 16 cycles in
+round 1 and 20 in rounds 2 to 12 (section 3.6). The engine records the
+largest count of a slice in LATENCY; releases 1.1 and 1.2 record one
+cycle less.
 
 3 Micro-architecture
 ====================
@@ -227,8 +231,9 @@ latency A (multiplier latency plus the coefficient sum) it is
 
 which is 482 cycles at A = 7 (a six-stage field multiplier and one sum
 stage), the value of the RTL as built and of the reference model. The
-evaluation latency is then 12 + A = 19 cycles in rounds 2 to 12 and
-8 + A = 15 cycles in round 1.
+evaluation latency, with the cycle of the first presentation counted, is
+then 13 + A = 20 cycles in rounds 2 to 12 and 9 + A = 16 cycles in
+round 1, as the bench measures at the macros and tr_out.
 
 4 Memories
 ==========
