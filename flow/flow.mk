@@ -93,8 +93,12 @@ $(eval $(call flow_stage,9_detail_route,detail_route,$(SCENE_INPUTS) $(EXTRACTIO
 $(eval $(call flow_stage,10_eco,eco,$(SCENE_INPUTS) $(FLOW_DIR)/9_detail_route.spef,$(SCENE_SETTINGS) $(ECO_SETTINGS),9_detail_route))
 $(eval $(call flow_stage,11_finish,finish,$(SCENE_INPUTS) $(FLOW_DIR)/10_eco.spef,$(SCENE_SETTINGS) $(FINISH_SETTINGS),10_eco))
 
+# A functional ECO's stages follow on the released layout, and its last
+# stage gives the final views.
+FINAL_STAGE        = $(if $(ECO),14_eco_finish,11_finish)
+
 # The finish stage writes the final views beside its own.
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/11_finish.odb ;
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/$(FINAL_STAGE).odb ;
 
 # ----------------------------------------------------------------------------
 # Parasitics of routed stages
@@ -123,7 +127,11 @@ $(eval $(call extract_stage,9_detail_route))
 $(eval $(call extract_stage,10_eco))
 $(eval $(call extract_stage,11_finish))
 
-$(FLOW_DIR)/final.spef: $(FLOW_DIR)/11_finish.spef
+ifneq ($(ECO),)
+include flow/func_eco.mk
+endif
+
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/$(FINAL_STAGE).spef
 	cp $< $@
 
 # ----------------------------------------------------------------------------

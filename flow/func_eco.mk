@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------------
+# func_eco.mk  Functional ECO stages on a released layout
+# ----------------------------------------------------------------------------
+
+# The start is the grade's finished layout as make rebuilds it. The patch
+# stage edits it and routes the touched nets, the repair stage is the
+# flow's ECO stage on the extraction of the patched layout, and the finish
+# stage fills it again and writes the final views.
+export ECO_START             = $(BASE_BUILD)/flow/final.odb
+export ECO_PATCH             = eco/$(ECO)/layout.tcl
+
+# The repair keeps to what the patch touched. The released layout holds at
+# least 66 ps of setup and 16 ps of hold at 943 ps and 51 and 10.8 ps at
+# 833 ps, so these margins leave its own paths alone, and no tree balance
+# is run.
+export ECO_SETUP_MARGIN      = 20
+export ECO_HOLD_MARGIN       = 10
+export ECO_CLOCK_ROUNDS      = 0
+
+PATCH_SETTINGS     = ECO_PATCH CLOCK_TRUNK_LAYERS SCAN_CHAINS SCAN_IN SCAN_OUT
+
+$(ECO_START): FORCE
+	@$(MAKE) --no-print-directory ECO= $@
+
+$(eval $(call flow_stage,12_eco_patch,func_eco,$(ECO_START) $(ECO_PATCH) $(SCENE_INPUTS),$(SCENE_SETTINGS) $(PATCH_SETTINGS),))
+$(eval $(call extract_stage,12_eco_patch))
+$(eval $(call flow_stage,13_eco_repair,eco,$(SCENE_INPUTS) $(FLOW_DIR)/12_eco_patch.spef,$(SCENE_SETTINGS) $(ECO_SETTINGS),12_eco_patch))
+$(eval $(call extract_stage,13_eco_repair))
+$(eval $(call flow_stage,14_eco_finish,finish,$(SCENE_INPUTS) $(FLOW_DIR)/13_eco_repair.spef,$(SCENE_SETTINGS) $(FINISH_SETTINGS),13_eco_repair))
+$(eval $(call extract_stage,14_eco_finish))
