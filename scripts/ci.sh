@@ -56,6 +56,17 @@ grade_chain() {
 grade_chain > "$log_dir/grade_chain.out" 2>&1 &
 grade_job=$!
 
+# Revision 2's design descriptions and bench runs, in the simulator: its
+# bench passes on its patched RTL and fails in every run on the released
+# RTL.
+eco_chain() {
+  step eco_design          make check-eco-design test-eco-design
+  step eco_bench           make ECO=rev2 bench
+  step eco_bench_released  make ECO=rev2 bench-released
+}
+eco_chain > "$log_dir/eco_chain.out" 2>&1 &
+eco_job=$!
+
 step cell_list_fails make test-cell-list
 step flow_place      make flow-ci
 step cell_list_place make check-list NETLIST=build/flow/6_detail_place.v
@@ -71,6 +82,17 @@ wait $grade_job
 cat "$log_dir/grade_chain.out"
 for name in grade_design grade_place grade_early; do
   if grep -q "^PASS  $name " "$log_dir/grade_chain.out"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+done
+
+wait $eco_job
+cat "$log_dir/eco_chain.out"
+for name in eco_design eco_bench eco_bench_released; do
+  if grep -q "^PASS  $name " "$log_dir/eco_chain.out"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
