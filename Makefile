@@ -112,7 +112,7 @@ test-grade-design:
 # sources patched in its build folder and its new bench runs. Each is
 # written by scripts/eco_design.py and committed; the check fails on any
 # drift, and its test on a planted copy that names the released bench.
-ECO_TESTS_rev2 := +test=apb_slice +test=apb_load
+ECO_TESTS_rev2 :=
 ECO_DESIGN      = python3 scripts/eco_design.py
 eco_design_of   = design$(if $(2),_$(2))_$(1).json
 eco_base_of     = design$(if $(2),_$(2)).json
@@ -147,13 +147,13 @@ ECO_PATCHES  = eco/$(ECO)/rtl.patch eco/$(ECO)/tb.patch
 .PHONY: eco-sources
 ifneq ($(ECO),)
 $(ECO_SOURCES)/patch.hash: FORCE
-	$(call stamp,$(ECO_PATCHES) $(sort $(wildcard rtl/*.sv)) tb/moguer_sce_tb.sv)
+	$(call stamp,$(ECO_PATCHES) $(sort $(wildcard rtl/*.sv)) tb/moguer_sce_tb.sv $(sort $(wildcard tb/models/*.sv)))
 
 $(ECO_SOURCES)/applied: $(ECO_SOURCES)/patch.hash
 	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb
 	mkdir -p $(ECO_SOURCES)/tb
 	cp -r rtl $(ECO_SOURCES)/
-	cp tb/moguer_sce_tb.sv $(ECO_SOURCES)/tb/
+	cp -r tb/moguer_sce_tb.sv tb/models $(ECO_SOURCES)/tb/
 	@for patch in $(ECO_PATCHES); do \
 	   patch -p1 -d $(ECO_SOURCES) < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
 	 done
@@ -325,7 +325,7 @@ test-reset-x:
 # revision, bench-released runs its bench on the released RTL, where each
 # run must fail on the checks that the revision added.
 RUN_BENCH = python3 scripts/run_bench.py --design $(DESIGN) --simulator $(SIMULATOR) --threads $(CHECK_THREADS) \
-            --kit-models $(KIT_MODELS)
+            --models $(if $(ECO),$(ECO_SOURCES)/tb/models,tb/models) --kit-models $(KIT_MODELS)
 
 .PHONY: bench bench-released
 bench: $(if $(ECO),$(ECO_SOURCES)/applied)

@@ -76,14 +76,15 @@ interface, section 9).
 ==== ======== ============================================================= ============================================================ ======================================
 Id   Severity Failing case                                                  Fix                                                          Covered by
 ==== ======== ============================================================= ============================================================ ======================================
-E1   Medium   presetn alone pulsed for 30 ns while a slice runs with all    The slave holds apb_pready low for two pclk periods after    test=apb_slice (mid-slice and after
-              four tables valid: the first access after it, a STATUS read,  the APB reset, until the synchronizers carry the core's      it), test=apb_load (mid-load and a
-              returned 0x00000001 (core in reset, idle, no valid table)     state; the first access then reads 0x07A                     load waiting on the round-1 lock)
-              where 0x07A was due, since the status and core-reset
+E1   Medium   presetn alone pulsed for 30 ns while a slice runs with all    The slave holds apb_pready low for two pclk periods after    test=apb_reset (first STATUS after
+              four tables valid: the first access after it, a STATUS read,  the APB reset, until the synchronizers carry the core's      presetn alone, 14 times: mid-slice,
+              returned 0x00000001 (core in reset, idle, no valid table)     state; the first access then reads 0x07A                     after it, mid-load and with a load
+              where 0x07A was due, since the status and core-reset                                                                       waiting on the round-1 lock)
               synchronizers restart with the APB domain
 E2   Low      LATENCY read 19 in rounds 2 to 12 and 15 in round 1, one      The latency count is loaded with 1 as it is armed, so it     Every run: the bench measures the
-              cycle less than the definition, which the bench measures as   counts the cycle after the read; the interface defines the   latency at the macros' enables and
-              20 and 16 from the macros' last read enable to the first      count with that cycle and the presentation cycle included    tr_out and compares every LATENCY
-              g(2) presentation                                             and the specification gives 20 and 16                        read with it
+              cycle less than the definition, which the bench measures as   counts the cycle after the read; the interface defines the   latency from the macros' reads, which
+              20 and 16 from the macros' last read to the first g(2)        count with that cycle and the presentation cycle included    the revision's macro model counts,
+              presentation                                                  and the specification gives 20 and 16                        and tr_out, and compares every
+                                                                                                                                         LATENCY read with it
 ==== ======== ============================================================= ============================================================ ======================================
 

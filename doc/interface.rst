@@ -307,8 +307,8 @@ Behaviour                       Revision 2 (release 1.3)       Releases 1.1 and 
 =============================== ============================== ============================== ==========================
 ID[7:0]                         0x02 (ID 0x5CE00402 at four    0x01 (ID 0x5CE00401)           every run
                                 multipliers)
-First access after an APB reset apb_pready low for two pclk    Served at once; STATUS reads   test=apb_slice,
-alone                           periods after the APB reset;   0x00000001 (core in reset,     test=apb_load
+First access after an APB reset apb_pready low for two pclk    Served at once; STATUS reads   test=apb_reset
+alone                           periods after the APB reset;   0x00000001 (core in reset,
                                 STATUS reads the core's state  idle, no valid table) until
                                                                the synchronizers refill
 LATENCY                         As defined in section 6: 16 in One cycle less: 15 in round 1, every run that reads

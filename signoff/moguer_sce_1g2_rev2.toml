@@ -48,9 +48,11 @@ max    = 0
 figure = "nets_rerouted"
 max    = 120
 
+# The revision's model of the 256x128 macro counts the reads of the entry
+# store and the fold buffers for the bench's latency measurement.
 [[macro]]
 name  = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["build/1g2/rev2/src/tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram7_256x32"

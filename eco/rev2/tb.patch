@@ -1,3 +1,62 @@
+--- a/tb/models/fakeram_256x128.sv
++++ b/tb/models/fakeram_256x128.sv
+@@ -2,6 +2,30 @@
+ // fakeram_256x128.sv  Behavioral model of the 256x128 macro
+ // ----------------------------------------------------------------------------
+ 
++// ============================================================================
++// Read counts for the testbench
++// ============================================================================
++
++// The macros count their own reads, so the testbench can time them without
++// a path into the design, in RTL and in netlists alike.
++package sce_read_probe;
++
++  int unsigned store_reads  = 0;
++  int unsigned buffer_reads = 0;
++
++  function automatic bit contains(string text, string part);
++    for (int i = 0; i + part.len() <= text.len(); i++) begin
++      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
++    end
++    return 1'b0;
++  endfunction
++
++endpackage
++
++// ============================================================================
++// Macro
++// ============================================================================
++
+ module fakeram_256x128 (
+   input  logic           clk,
+   input  logic           ce_in,
+@@ -25,4 +49,25 @@
+     end
+   end
+ 
++  // read counts, by the instance's place in the design
++  bit store_macro;
++  bit buffer_macro;
++
++  // A netlist keeps the hierarchy in escaped instance names, such as
++  // \u_entry_store.u_bank0.u_macro , so the path is searched as text.
++  initial begin
++    string path;
++    path         = $sformatf("%m");
++    store_macro  = sce_read_probe::contains(path, "u_entry_store");
++    buffer_macro = sce_read_probe::contains(path, "u_value_buffer") ||
++                   sce_read_probe::contains(path, "u_weight_buffer");
++  end
++
++  always @(posedge clk) begin
++    if (ce_in && !we_in) begin
++      if (store_macro)  sce_read_probe::store_reads++;
++      if (buffer_macro) sce_read_probe::buffer_reads++;
++    end
++  end
++
+ endmodule
 --- a/tb/moguer_sce_tb.sv
 +++ b/tb/moguer_sce_tb.sv
 @@ -22,6 +22,10 @@
@@ -16,12 +75,21 @@
    logic         s_tro_last      = 1'b0;
    logic [127:0] s_tro_data      = '0;
 +  int           s_tro_beat      = 0;
-+  logic         s_store_read    = 1'b0;
-+  logic         s_buffer_read   = 1'b0;
++  int unsigned  s_store_reads   = 0;
++  int unsigned  s_buffer_reads  = 0;
    int           core_low_count  = 0;
    int           core_high_count = 0;
    int           core_last_low   = 0;
-@@ -287,6 +294,19 @@
+@@ -195,6 +202,8 @@
+   logic         p_tro_ready     = 1'b0;
+   logic         p_tro_last      = 1'b0;
+   logic [127:0] p_tro_data      = '0;
++  int unsigned  p_store_reads   = 0;
++  int unsigned  p_buffer_reads  = 0;
+ 
+   // ==========================================================================
+   // Case data
+@@ -287,6 +296,17 @@
    int     pk_load_beats  = 0;
    bit     pk_ready_seen  = 1'b0;
  
@@ -35,64 +103,24 @@
 +  longint store_read_stalls  = 0;
 +  longint buffer_read_edge   = 0;
 +  longint buffer_read_stalls = 0;
-+  longint store_clock_edge   = 0;
-+  longint buffer_clock_edge  = 0;
 +
    // APB master
    bit      apb_busy    = 1'b0;
    realtime apb_done_at = -1.0;
-@@ -295,6 +315,37 @@
-   bit      apb_fresh   = 1'b0;
- 
-   // ==========================================================================
-+  // Memory read probes
-+  // ==========================================================================
-+
-+  // A macro reads when its enable is high and its write is low at its edge.
-+  logic [3:0] store_macro_read;
-+  logic [7:0] value_macro_read;
-+  logic [7:0] weight_macro_read;
-+  logic       store_read_probe;
-+  logic       buffer_read_probe;
-+
-+  assign store_macro_read[0] = dut.u_entry_store.u_bank0.u_macro.ce_in && !dut.u_entry_store.u_bank0.u_macro.we_in;
-+  assign store_macro_read[1] = dut.u_entry_store.u_bank1.u_macro.ce_in && !dut.u_entry_store.u_bank1.u_macro.we_in;
-+  assign store_macro_read[2] = dut.u_entry_store.u_bank2.u_macro.ce_in && !dut.u_entry_store.u_bank2.u_macro.we_in;
-+  assign store_macro_read[3] = dut.u_entry_store.u_bank3.u_macro.ce_in && !dut.u_entry_store.u_bank3.u_macro.we_in;
-+
-+  for (genvar bank = 0; bank < 8; bank++) begin : g_buffer_probe
-+    assign value_macro_read[bank]  = dut.u_value_buffer.g_bank[bank].u_sram.u_macro.ce_in &&
-+                                     !dut.u_value_buffer.g_bank[bank].u_sram.u_macro.we_in;
-+    assign weight_macro_read[bank] = dut.u_weight_buffer.g_bank[bank].u_sram.u_macro.ce_in &&
-+                                     !dut.u_weight_buffer.g_bank[bank].u_sram.u_macro.we_in;
-+  end
-+
-+  assign store_read_probe  = |store_macro_read;
-+  assign buffer_read_probe = |{value_macro_read, weight_macro_read};
-+
-+  // The buffers run on the gated datapath clock, so a read counts only in a
-+  // cycle in which the macros' own clock rose.
-+  always @(posedge dut.u_entry_store.u_bank0.u_macro.clk) store_clock_edge = clk_edge;
-+  always @(posedge dut.u_value_buffer.g_bank[0].u_sram.u_macro.clk) buffer_clock_edge = clk_edge;
-+
-+  // ==========================================================================
-   // Bench operations
-   // ==========================================================================
- 
-@@ -346,6 +397,12 @@
+@@ -346,6 +366,12 @@
        s_tro_ready = tr_out_ready;
        s_tro_data  = tr_out_data;
        s_tro_last  = tr_out_last;
 +      s_tro_beat  = tro_index;
 +
-+      // memory read enables at this edge
-+      s_store_read  = store_read_probe;
-+      s_buffer_read = buffer_read_probe;
++      // reads counted by the macro models, up to the last edge
++      s_store_reads  = sce_read_probe::store_reads;
++      s_buffer_reads = sce_read_probe::buffer_reads;
 +
        if (rst_n) begin
          core_high_count++;
          if (core_high_count == 1) core_last_low = core_low_count;
-@@ -530,6 +587,81 @@
+@@ -530,6 +556,84 @@
      endfunction
  
      // --------------------------------------------------------------------------
@@ -105,10 +133,21 @@
 +      latency_from_edge = clk_edge;
 +    endfunction
 +
-+    // Called at the drive point after each clk edge. The stall cycles are
-+    // those after the read and before g(2) appears, since back-pressure in
-+    // the cycle that shows g(2) cannot have delayed it.
++    // Called at the drive point after each clk edge. A read count that has
++    // changed since the last sample gives a read at the edge before this one.
++    // The stall cycles are those after the read and before g(2) appears,
++    // since back-pressure in the cycle that shows g(2) cannot have delayed it.
 +    static task automatic latency_sample();
++      if (s_store_reads != p_store_reads) begin
++        store_read_edge   = clk_edge - 1;
++        store_read_stalls = stall_cycles;
++      end
++      if (s_buffer_reads != p_buffer_reads) begin
++        buffer_read_edge   = clk_edge - 1;
++        buffer_read_stalls = stall_cycles;
++      end
++      p_store_reads  = s_store_reads;
++      p_buffer_reads = s_buffer_reads;
 +      if (!s_rst_n) begin
 +        latency_clear();
 +        return;
@@ -117,14 +156,6 @@
 +        latency_round_end(s_tro_beat / 2);
 +      end
 +      if (s_tro_valid && !s_tro_ready) stall_cycles++;
-+      if (s_store_read && store_clock_edge == clk_edge) begin
-+        store_read_edge   = clk_edge;
-+        store_read_stalls = stall_cycles;
-+      end
-+      if (s_buffer_read && buffer_clock_edge == clk_edge) begin
-+        buffer_read_edge   = clk_edge;
-+        buffer_read_stalls = stall_cycles;
-+      end
 +    endtask
 +
 +    static task automatic latency_round_end(int round);
@@ -174,7 +205,7 @@
      // APB master
      // --------------------------------------------------------------------------
  
-@@ -554,6 +686,7 @@
+@@ -554,6 +658,7 @@
        apb_paddr_set = addr;
        apb_pwdata_set = write ? wdata : $urandom;
        apb_setups++;
@@ -182,7 +213,7 @@
        // the domain may still be held by its synchronizer just after a reset
        apb_fresh = apb_high_count < 4;
        rdata   = '0;
-@@ -607,6 +740,7 @@
+@@ -607,6 +712,7 @@
        if (plain_register(addr) && waits != 0 && !apb_fresh) begin
          report_error($sformatf("read of 0x%03h took %0d wait cycles, a plain register takes none", addr, waits));
        end
@@ -190,7 +221,7 @@
      endtask
  
      static task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, output bit err);
-@@ -682,6 +816,10 @@
+@@ -682,6 +788,10 @@
          code = APB_ABORTED;
          return;
        end
@@ -201,7 +232,7 @@
        apb_read(ADDR_VERDICT, verdict, verr);
        if (apb_aborted) begin
          code = APB_ABORTED;
-@@ -872,7 +1010,14 @@
+@@ -872,7 +982,14 @@
        else if (latency > LATENCY_LIMIT) begin
          report_error($sformatf("%s: LATENCY %0d, above %0d", run_label, latency, LATENCY_LIMIT));
        end
@@ -217,7 +248,7 @@
        snapshot(ADDR_DROPPED, data, err);
        if (err) report_error("DROPPED snapshot ended with PSLVERR");
        else if (data != exp_dropped) begin
-@@ -1006,7 +1151,7 @@
+@@ -1006,7 +1123,7 @@
          endcase
          apb_read(addr, data, err);
          if (err) report_error($sformatf("background read of 0x%03h ended with PSLVERR", addr));
@@ -226,7 +257,7 @@
          if (addr == ADDR_COLUMNS && data != model_columns) begin
            report_error($sformatf("COLUMNS reads %0d, written %0d", data, model_columns));
          end
-@@ -1526,6 +1671,95 @@
+@@ -1526,6 +1643,95 @@
      endtask
  
      // --------------------------------------------------------------------------
@@ -322,7 +353,7 @@
      // Random traffic for the reset run
      // --------------------------------------------------------------------------
  
-@@ -1537,7 +1771,7 @@
+@@ -1537,7 +1743,7 @@
          case ($urandom_range(7, 0))
            0, 1: begin
              case ($urandom_range(3, 0))
@@ -331,7 +362,7 @@
                1: read_expect(ADDR_COLUMNS, 32'hFFFF_FFFF, model_columns, "COLUMNS");
                2: snapshot(ADDR_CYCLES, data, err);
                default: begin
-@@ -1788,7 +2022,7 @@
+@@ -1788,7 +1994,7 @@
        check_idle_status(32'hFF, "after the slice");
  
        // register map
@@ -340,7 +371,7 @@
        apb_write(ADDR_COLUMNS, 32'hFFFF_FE05, err);
        model_columns = 5;
        read_expect(ADDR_COLUMNS, 32'hFFFF_FFFF, 32'h0000_0005, "COLUMNS upper bits");
-@@ -2184,6 +2418,11 @@
+@@ -2184,6 +2390,11 @@
      p_tro_last  = s_tro_last;
    end
  
@@ -352,7 +383,12 @@
    // ==========================================================================
    // APB master
    // ==========================================================================
-@@ -2216,6 +2455,8 @@
+@@ -2212,10 +2423,12 @@
+       "stalls":     limit_us = 300;
+       "loadlock":   limit_us = 250;
+       "core_reset": limit_us = 400;
+-      "apb_reset":  limit_us = 150;
++      "apb_reset":  limit_us = 300;
        "resets":     limit_us = 250;
        "status":     limit_us = 150;
        "challenge":  limit_us = 150;
@@ -361,7 +397,7 @@
        default:      limit_us = 100;
      endcase
      #(limit_us * 1000.0);
-@@ -2236,6 +2477,7 @@
+@@ -2236,6 +2449,7 @@
      pclk_offset_ns  = $urandom_range(4999, 0) / 1000.0;
      pclk_offset_set = 1'b1;
      for (int t = 0; t < 4; t++) model_valid[t] = 1'b0;
@@ -369,7 +405,7 @@
      Bench::info($sformatf("test %s, seed %0d, pclk offset %0.3f ns", test_name, seed, pclk_offset_ns));
  
      // both resets, released in random order
-@@ -2253,7 +2495,7 @@
+@@ -2253,7 +2467,7 @@
  
      // reset values
      Bench::apb_read(ADDR_ID, data, err);
@@ -378,7 +414,18 @@
        Bench::report_error($sformatf("ID reads 0x%08h", data));
      end
      multipliers = int'(data[15:8]);
-@@ -2279,6 +2521,8 @@
+@@ -2275,10 +2489,18 @@
+       "stalls":     Bench::test_stalls();
+       "loadlock":   Bench::test_loadlock();
+       "core_reset": Bench::test_core_reset();
+-      "apb_reset":  Bench::test_apb_reset();
++      "apb_reset":  begin
++        Bench::test_apb_reset();
++
++        // APB reset alone in a slice and in loads
++        Bench::test_apb_reset_slice();
++        Bench::test_apb_reset_load();
++      end
        "resets":     Bench::test_resets();
        "status":     Bench::test_status();
        "challenge":  Bench::test_challenge();
