@@ -271,8 +271,10 @@ flow-guards:
 # ----------------------------------------------------------------------------
 
 # A grade shares the floorplan and pins, and gets a picture of its own
-# routed layout.
-ifeq ($(GRADE),)
+# routed layout; a revision, one of its patch (flow/func_eco.mk).
+ifneq ($(ECO),)
+layout-picture: eco-picture
+else ifeq ($(GRADE),)
 layout-picture: doc/layout_placed.png doc/layout.png doc/floorplan.png
 else
 layout-picture: doc/layout_$(GRADE).png

@@ -28,3 +28,20 @@ $(eval $(call flow_stage,13_eco_repair,eco,$(SCENE_INPUTS) $(FLOW_DIR)/12_eco_pa
 $(eval $(call extract_stage,13_eco_repair))
 $(eval $(call flow_stage,14_eco_finish,finish,$(SCENE_INPUTS) $(FLOW_DIR)/13_eco_repair.spef,$(SCENE_SETTINGS) $(FINISH_SETTINGS),13_eco_repair))
 $(eval $(call extract_stage,14_eco_finish))
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The patch's cells (green) and their nets (yellow) in the north-west corner
+# of the core, where the APB registers and the latency count lie
+ECO_PICTURE        = doc/layout_$(subst $(space),_,$(strip $(GRADE) $(ECO))).png
+ECO_PICTURE_AREA   = 0 87 30 105
+ECO_PICTURE_CELLS  = eco_$(ECO)_* *settle*
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(FLOW_DIR)/final.def flow/picture_eco.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=1000 PICTURE_LAYERS= \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_CELLS="$(ECO_PICTURE_CELLS)" $(OPENROAD) -gui flow/picture_eco.tcl

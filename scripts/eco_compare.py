@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# eco_compare.py  Figures of released and revised layouts side by side
+# ----------------------------------------------------------------------------
+"""Writes a reStructuredText table of the main figures of several sign-off
+runs, a released layout and its revision for instance, from their reports
+(report.json), their hand-off list reports and their last stage's figures.
+A figure missing from a report is an error, except the ECO figures of a run
+that has no [frozen] table, which read "--"."""
+
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+
+FROZEN = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
+
+
+class Missing(Exception):
+    pass
+
+
+def load_report(path):
+    with open(path) as handle:
+        report = json.load(handle)
+    if "figures" not in report:
+        raise Missing(f"{path} has no figures")
+    return report
+
+
+def list_reports(lists_dir, build):
+    prefix = build.replace("/", "_") + "_"
+    paths = sorted(glob.glob(os.path.join(lists_dir, prefix + "*.rpt")))
+    if not paths:
+        raise Missing(f"no list reports of {build} in {lists_dir}")
+    shares = {}
+    outside = 0
+    for path in paths:
+        text = open(path).read()
+        share = re.search(r"^SLVT share\s+([0-9.]+) %", text, re.M)
+        count = re.search(r"^outside list\s+(\d+)", text, re.M)
+        if not share or not count:
+            raise Missing(f"{path} has no SLVT share or no count outside the list")
+        shares[os.path.basename(path)[len(prefix):-4]] = float(share.group(1))
+        outside += int(count.group(1))
+    return shares, outside
+
+
+def stage_figure(path, name):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Missing(str(error))
+    match = re.search(rf"^{name}\s+(\S+)", text, re.M)
+    if not match:
+        raise Missing(f"{path} has no figure {name}")
+    return match.group(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--column", nargs=5, action="append", required=True,
+                        metavar=("NAME", "REPORT", "LISTS", "BUILD", "FIGURES"),
+                        help="heading, report.json, list report folder, build folder, last stage's figures")
+    parser.add_argument("--command", required=True, help="the command that wrote the table, for its header")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    names = [column[0] for column in args.column]
+    rows = []
+    try:
+        reports = [load_report(column[1]) for column in args.column]
+
+        def each(name, scale=1.0, digits=1, sign=False):
+            values = []
+            for report, column in zip(reports, args.column):
+                if name not in report["figures"]:
+                    raise Missing(f"{column[1]} has no figure {name}")
+                value = report["figures"][name] * scale
+                values.append(f"{value:+.{digits}f}" if sign else f"{value:,.{digits}f}")
+            return values
+
+        rows.append(["Core period (ps)"] + each("period_clk_ns", 1000, 0))
+        for mode in ("func", "shift"):
+            for corner in ("SS", "TT", "FF"):
+                unit = "ps" if mode == "func" else "ns"
+                scale, digits = (1000, 1) if mode == "func" else (1, 2)
+                rows.append([f"Setup WNS, {mode} {corner} ({unit})"]
+                            + each(f"setup_slack_{mode}_{corner}_ns", scale, digits, True))
+        for mode in ("func", "shift"):
+            for corner in ("SS", "TT", "FF"):
+                rows.append([f"Hold WNS, {mode} {corner} (ps)"]
+                            + each(f"hold_slack_{mode}_{corner}_ns", 1000, 1, True))
+        rows.append(["Port-register skew (ps)"] + each("port_skew_ns", 1000))
+        rows.append(["Clock skew (ps)"] + each("clock_skew_ns", 1000))
+        rows.append(["Clock latency at SS (ps)"] + each("clock_latency_ns", 1000, 0))
+        rows.append(["Clock slew at TT (ps)"] + each("clock_slew_ps"))
+        lists = [list_reports(column[2], column[3]) for column in args.column]
+        rows.append(["Netlists list-checked"] + [str(len(shares)) for shares, _ in lists])
+        rows.append(["SLVT share, synthesized (%)"]
+                    + [f"{shares['synth_moguer_sce.synth.v']:.2f}" for shares, _ in lists])
+        rows.append(["SLVT share, final (%)"] + [f"{shares['flow_final.v']:.2f}" for shares, _ in lists])
+        rows.append(["SLVT share, highest (%)"] + [f"{max(shares.values()):.2f}" for shares, _ in lists])
+        rows.append(["Cells outside the list"] + [str(outside) for _, outside in lists])
+        rows.append(["Cells, synthesized"] + each("synth_cells", 1, 0))
+        rows.append(["Cells, placed"] + each("placed_cells", 1, 0))
+        rows.append(["Utilization (%)"] + each("utilisation_pct"))
+        rows.append(["Clock buffers"] + [stage_figure(column[4], "count_clock_buffers") for column in args.column])
+        rows.append(["Wire length (um)"] + each("wire_length_um", 1, 0))
+        rows.append(["Vias"] + each("vias", 1, 0))
+        rows.append(["Power, workload at TT (mW)"] + each("power_mw", 1, 2))
+        rows.append(["  of it in the macros (mW)"] + each("macro_power_mw", 1, 2))
+        rows.append(["  clock network (mW)"] + each("clock_power_mw", 1, 2))
+        rows.append(["  leakage (mW)"] + each("leakage_power_mw", 1, 3))
+        rows.append(["Workload energy (nJ)"] + each("workload_energy_nj", 1, 0))
+        rows.append(["Static IR drop, worst rail (%)"] + each("ir_drop_pct", 1, 2))
+        rows.append(["Evaluation latency (bench)"] + each("bench_max_eval_latency", 1, 0))
+        for name in FROZEN:
+            values = []
+            for report in reports:
+                value = report["figures"].get(name)
+                values.append("--" if value is None else f"{value:,.0f}")
+            rows.append([f"ECO: {name.replace('_', ' ')}"] + values)
+    except (Missing, OSError, ValueError, KeyError) as error:
+        print(f"eco compare: error: {error}")
+        return 1
+
+    headings = ["Figure"] + names
+    widths = [max(len(row[i]) for row in rows + [headings]) for i in range(len(headings))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [f".. Generated by {args.command}; do not edit", "", rule,
+             " ".join(text.ljust(width) for text, width in zip(headings, widths)).rstrip(), rule]
+    lines += [" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
+    lines += [rule, ""]
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"eco compare: wrote {args.out}, {len(rows)} figures")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
