@@ -24,8 +24,22 @@ gds   = "build/1g2/rev2/flow/final.gds"
 # ----------------------------------------------------------------------------
 
 # The patch adds 17 cells by the ECO script, two of them scan flops on the
-# pclk tree, and the repair may add a few buffers. Fill is placed again
-# around the new cells.
+# pclk tree, and the repair may add a few buffers.
+#
+# Fill is taken out of the whole layout for the patch and placed again;
+# it returns cell for cell except next to the new cells. The placement
+# item counts no fill, and an except name that matches no change fails,
+# so the fill cells replaced to make room are named here. Taken out (19):
+#   FILLER_335_107 FILLER_335_109 FILLER_335_93 FILLER_339_114 FILLER_340_108
+#   FILLER_343_111 FILLER_343_121 FILLER_359_34 FILLER_359_48 FILLER_359_81
+#   FILLER_359_83 FILLER_360_31 FILLER_362_19 FILLER_362_21 FILLER_363_42
+#   FILLER_363_86 FILLER_363_96 FILLER_376_358 FILLER_377_344
+# Resized in place (9):
+#   FILLER_335_71 FILLER_339_120 FILLER_354_46 FILLER_359_12 FILLER_360_9
+#   FILLER_362_9 FILLER_363_64 FILLER_376_344 FILLER_377_338
+# New (9):
+#   FILLER_340_111 FILLER_343_117 FILLER_354_62 FILLER_359_46 FILLER_363_45
+#   FILLER_363_70 FILLER_376_352 FILLER_376_362 FILLER_377_342
 [frozen]
 start  = "build/1g2/flow/final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]

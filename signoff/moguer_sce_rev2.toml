@@ -16,8 +16,25 @@ gds   = "build/rev2/flow/final.gds"
 # ----------------------------------------------------------------------------
 
 # The patch adds 17 cells by the ECO script, two of them scan flops on the
-# pclk tree, and the repair may add a few buffers. Fill is placed again
-# around the new cells.
+# pclk tree, and the repair may add a few buffers.
+#
+# Fill is taken out of the whole layout for the patch and placed again;
+# it returns cell for cell except next to the new cells. The placement
+# item counts no fill, and an except name that matches no change fails,
+# so the fill cells replaced to make room are named here. Taken out (27):
+#   FILLER_334_62 FILLER_334_72 FILLER_335_57 FILLER_335_65 FILLER_335_67
+#   FILLER_338_66 FILLER_349_354 FILLER_349_358 FILLER_350_53 FILLER_350_59
+#   FILLER_350_68 FILLER_350_78 FILLER_350_80 FILLER_359_31 FILLER_361_23
+#   FILLER_361_25 FILLER_363_16 FILLER_363_18 FILLER_363_31 FILLER_363_53
+#   FILLER_363_67 FILLER_363_71 FILLER_364_19 FILLER_364_9 FILLER_365_12
+#   FILLER_365_18 FILLER_367_22
+# Resized in place (8):
+#   FILLER_334_40 FILLER_335_51 FILLER_349_340 FILLER_350_31 FILLER_359_9
+#   FILLER_361_9 FILLER_362_9 FILLER_367_12
+# New (11):
+#   FILLER_334_46 FILLER_334_48 FILLER_338_72 FILLER_350_35 FILLER_350_71
+#   FILLER_359_19 FILLER_359_27 FILLER_362_11 FILLER_363_44 FILLER_363_66
+#   FILLER_367_16
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
