@@ -26,7 +26,8 @@ reports, "scan check" the scan shift simulation of the final netlist and
 "view check" ``make check-views`` on the views. A later run replaces the
 figures row by row. Requirements that come from the specification carry
 no run. Sections 1 to 6 describe release 1.1 at 943 ps; section 7
-describes the 1.2 GHz speed grade, which shares its abstract.
+describes the 1.2 GHz speed grade, which shares its abstract, and
+section 8 revision 2 (release 1.3) of both.
 
 1 Placement
 ===========
@@ -552,3 +553,78 @@ from typical-only views, so the SRAM reads at 833 ps (+81.8 ps in the
 flow, run gr-02) rest on them. The grade's Liberty views describe the
 grade's own layout: the top times each copy with the views of the grade
 that it places.
+
+8 Revision 2
+============
+
+8.1 What changed at the registers
+---------------------------------
+
+Revision 2, released as 1.3, changes three things that firmware can see,
+in both grades (Moguer-SCE interface, sections 6, 8 and 9):
+
+- ID[7:0] is the revision, 0x02. ID reads 0x5CE00402 at four multipliers,
+  against 0x5CE00401 in releases 1.1 and 1.2.
+- After an APB reset, apb_pready stays low for two pclk periods once the
+  APB domain leaves reset, so the first access reads STATUS from
+  refilled synchronizers. Releases 1.1 and 1.2 answered it at once with
+  0x00000001.
+- LATENCY counts as the interface defines it: 16 in round 1 and 20 in
+  rounds 2 to 12, one more than releases 1.1 and 1.2 read.
+
+Everything else at the ports is unchanged: the pin plan, the port
+budgets, the transfers and the scan chains' ports.
+
+8.2 The ECO
+-----------
+
+Each grade's revision is its released routed layout with a patch of 17
+cells: two scan flops (SDFHx1, LVT) and 15 gates, all in the north-west
+corner of the core, within 2.5 um of the registers they serve (the APB
+registers at x = 2.6 to 8.3 um and y = 92 to 101 um, and the latency
+count at x = 21 um). No other cell moved, no repair buffer was needed,
+and the clock tree's cells are unchanged; the two flops are two more
+sinks of the pclk tree. The patch touched 44 nets (45 at 833 ps), and 47
+nets were routed again. Fill was replaced only next to the new cells.
+The two flops joined scan chains 6 and 7, which now hold 1,267 flops
+like the other six (Moguer-SCE runs, runs r2-01 and r2-02).
+
+8.3 Views
+---------
+
+The abstract is unchanged: the LEF that ``make ECO=rev2 handoff`` and
+``make GRADE=1g2 ECO=rev2 handoff`` write equals views/moguer_sce.lef
+byte for byte, which each revision's sign-off compares, so a chip
+floorplan for release 1.1 or 1.2 takes revision 2 without a change. The
+timing views are the revision's own, in views/rev2 and views/1g2_rev2;
+the netlist, SPEF, GDS and the SDC of each mode come from the same
+targets into build/rev2/views and build/1g2/rev2/views.
+
+8.4 Figures
+-----------
+
+The table gives the main figures of each revision beside its release.
+Timing is the sign-off command's, at the corner named; hold at FF is the
+lower of the two modes.
+
+=========================== ============ ============ ============ ============
+Figure                      Release 1.1  Rev. 2,      Grade 1.2    Rev. 2,
+                            (rel-1.1)    943 (r2-01)  (rel-1.2)    833 (r2-02)
+=========================== ============ ============ ============ ============
+Setup, func SS              +66.9 ps     +66.9 ps     +51.2 ps     +51.2 ps
+Setup, func TT, FF          +175.8,      +175.1,      +116.3,      +117.9,
+                            +229.6 ps    +229.6 ps    +141.4 ps    +141.4 ps
+Setup, shift SS             +4.71 ns     +4.71 ns     +4.21 ns     +4.21 ns
+Hold, func SS, TT           +32.9,       +32.9,       +35.9,       +35.9,
+                            +24.8 ps     +24.8 ps     +20.5 ps     +21.8 ps
+Hold at FF                  +16.1 ps     +16.1 ps     +10.8 ps     +10.9 ps
+Port-register skew          23.6 ps      23.6 ps      26.2 ps      26.2 ps
+Cells placed                63,260       63,277       65,449       65,466
+Power, workload at TT       167.97 mW    167.97 mW    182.3 mW     --
+Static IR drop, VDD         1.23 %       1.23 %       1.30 %       --
+=========================== ============ ============ ============ ============
+
+The patch costs no measurable power: 2 uW more on the workload at TT at
+943 ps. The power and IR figures of r2-01 come from its bench-side run of
+the sign-off command (power and ir, with the reworked bench).
+

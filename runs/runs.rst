@@ -23,8 +23,11 @@ rows give the flow's finish report on the sign-off extraction and
 rel-1.2 the sign-off command's. The overflow column counts gcell edges
 over capacity with no free track; the global routes of gr-01 and gr-02
 had 166 and 150 edges over the adjusted capacity, all with free tracks
-(rel-1.1: 171). A record of each run with its cause and fix is in the
-file named in the last column.
+(rel-1.1: 171). The r2- runs are revision 2, the functional ECO on
+each released layout (``make ECO=rev2``, with ``GRADE=1g2`` for r2-02);
+their figures are the sign-off command's, and their cell counts include
+the 17 cells of the patch. A record of each run with its cause and fix is
+in the file named in the last column.
 
 ======= ============= ===== === ===== ======== === ===== ========== ========================
 Run     Stage reached WNS   TNS Hold  Overflow DRC Cells Area (um2) Record
@@ -43,4 +46,6 @@ rel-1.1 release       +66.9 0   +16.1 0        0   63260 40,860     release_1_1.
 gr-01   GDS, 833 ps   +46.2 0   +16.1 0        0   64391 41,055     grade_01.rst
 gr-02   GDS, 833 ps   +49.8 0   +12.2 0        0   65449 41,064     grade_01.rst
 rel-1.2 release, 833  +51.2 0   +10.8 0        0   65449 41,064     release_1_2.rst
+r2-01   ECO, 943 ps   +66.9 0   +16.1 0        0   63277 40,862     revision_2.rst
+r2-02   ECO, 833 ps   +51.2 0   +10.9 0        0   65466 41,066     revision_2.rst
 ======= ============= ===== === ===== ======== === ===== ========== ========================
