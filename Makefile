@@ -472,6 +472,20 @@ grade-compare:
 	  --figures build/flow/11_finish.figures build/1g2/flow/11_finish.figures \
 	  --command "make grade-compare (scripts/grade_compare.py)" --out runs/grade_compare.rst
 
+# After the sign-off runs and hand-off views of both grades and both
+# revisions: their main figures side by side, runs/revision_2_compare.rst,
+# which is committed with the records.
+eco_column = --column "$(1)" build/signoff/$(2)/report.json $(3)/views/lists $(3) $(3)/flow/$(4).figures
+
+.PHONY: eco-compare
+eco-compare:
+	python3 scripts/eco_compare.py \
+	  $(call eco_column,Release 1.1,$(TOP),build,11_finish) \
+	  $(call eco_column,Revision 2 at 943 ps,$(TOP)_rev2,build/rev2,14_eco_finish) \
+	  $(call eco_column,Grade 1.2 GHz,$(TOP)_1g2,build/1g2,11_finish) \
+	  $(call eco_column,Revision 2 at 833 ps,$(TOP)_1g2_rev2,build/1g2/rev2,14_eco_finish) \
+	  --command "make eco-compare (scripts/eco_compare.py)" --out runs/revision_2_compare.rst
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------

@@ -33,3 +33,37 @@ moguer_sce_1g2,slice_cycles_at_four_multipliers,64834
 moguer_sce_1g2,synth_cells,52037
 moguer_sce_1g2,timed_endpoints,57301
 moguer_sce_1g2,wire_length_um,933012
+moguer_sce_1g2_rev2,bench_eval_latency,20
+moguer_sce_1g2_rev2,bench_multipliers,4
+moguer_sce_1g2_rev2,bench_slice_cycles,64834
+moguer_sce_1g2_rev2,cell_area_um2,9366.18
+moguer_sce_1g2_rev2,core_area_um2,74915.9
+moguer_sce_1g2_rev2,die_area_um2,78137.5
+moguer_sce_1g2_rev2,excepted_endpoints,390
+moguer_sce_1g2_rev2,exceptions,14
+moguer_sce_1g2_rev2,hold_slack_ns,0.010897
+moguer_sce_1g2_rev2,max_delays_ns,15.833
+moguer_sce_1g2_rev2,period_ns,0.833
+moguer_sce_1g2_rev2,power_mw,182.271
+moguer_sce_1g2_rev2,setup_slack_ns,0.051223
+moguer_sce_1g2_rev2,slice_cycles_at_four_multipliers,64834
+moguer_sce_1g2_rev2,synth_cells,51273
+moguer_sce_1g2_rev2,timed_endpoints,57311
+moguer_sce_1g2_rev2,wire_length_um,933753
+moguer_sce_rev2,bench_eval_latency,20
+moguer_sce_rev2,bench_multipliers,4
+moguer_sce_rev2,bench_slice_cycles,64834
+moguer_sce_rev2,cell_area_um2,9161.34
+moguer_sce_rev2,core_area_um2,74915.9
+moguer_sce_rev2,die_area_um2,78137.5
+moguer_sce_rev2,excepted_endpoints,402
+moguer_sce_rev2,exceptions,14
+moguer_sce_rev2,hold_slack_ns,0.01606
+moguer_sce_rev2,max_delays_ns,15.943
+moguer_sce_rev2,period_ns,0.943
+moguer_sce_rev2,power_mw,167.975
+moguer_sce_rev2,setup_slack_ns,0.066872
+moguer_sce_rev2,slice_cycles_at_four_multipliers,64834
+moguer_sce_rev2,synth_cells,50283
+moguer_sce_rev2,timed_endpoints,57311
+moguer_sce_rev2,wire_length_um,940100
