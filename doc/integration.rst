@@ -603,13 +603,14 @@ targets into build/rev2/views and build/1g2/rev2/views.
 8.4 Figures
 -----------
 
-The table gives the main figures of each revision beside its release.
-Timing is the sign-off command's, at the corner named; hold at FF is the
-lower of the two modes.
+The table gives the main figures of each revision beside its release,
+from the release runs of release 1.3 (rel-1.3 at 943 ps, rel-1.3g at
+833 ps; Moguer-SCE runs, release 1.3). Timing is the sign-off command's,
+at the corner named; hold at FF is the lower of the two modes.
 
 =========================== ============ ============ ============ ============
-Figure                      Release 1.1  Rev. 2,      Grade 1.2    Rev. 2,
-                            (rel-1.1)    943 (r2-01)  (rel-1.2)    833 (r2-02)
+Figure                      Release 1.1  Rev. 2, 943  Grade 1.2    Rev. 2, 833
+                            (rel-1.1)    (rel-1.3)    (rel-1.2)    (rel-1.3g)
 =========================== ============ ============ ============ ============
 Setup, func SS              +66.9 ps     +66.9 ps     +51.2 ps     +51.2 ps
 Setup, func TT, FF          +175.8,      +175.1,      +116.3,      +117.9,
@@ -620,11 +621,12 @@ Hold, func SS, TT           +32.9,       +32.9,       +35.9,       +35.9,
 Hold at FF                  +16.1 ps     +16.1 ps     +10.8 ps     +10.9 ps
 Port-register skew          23.6 ps      23.6 ps      26.2 ps      26.2 ps
 Cells placed                63,260       63,277       65,449       65,466
-Power, workload at TT       167.97 mW    167.97 mW    182.3 mW     --
-Static IR drop, VDD         1.23 %       1.23 %       1.30 %       --
+Power, workload at TT       167.97 mW    167.97 mW    182.27 mW    182.27 mW
+Static IR drop, VDD, VSS    1.23, 0.97 % 1.23, 0.97 % 1.30, 1.04 % 1.30, 1.04 %
 =========================== ============ ============ ============ ============
 
 The patch costs no measurable power: 2 uW more on the workload at TT at
-943 ps. The power and IR figures of r2-01 come from its bench-side run of
-the sign-off command (power and ir, with the reworked bench).
-
+943 ps and 1.5 uW at 833 ps. Hold at FF of the grade's
+revision is 10.9 ps in func and 11.1 ps in shift, against 11.0 and 10.8
+ps, which leaves 4.9 to 6.9 ps after the 4 to 6 ps that flat chip timing
+takes off (section 3.2).

@@ -173,3 +173,9 @@ bench had 14 runs (twelve allowed) and reached inside the design for its
 probes, and so could not build on netlists (gatesim, power, ir,
 mutants). The E1 checks then moved into test=apb_reset and the probes
 into the macro model (section 1).
+
+The release runs rel-1.3 and rel-1.3g then rebuilt both layouts bit for
+bit from a clean checkout with the reworked bench, and gave SIGNOFF PASS
+with 31 checks passed on each revision and every own check passing
+(runs/release_1_3.rst).
+

@@ -26,26 +26,29 @@ had 166 and 150 edges over the adjusted capacity, all with free tracks
 (rel-1.1: 171). The r2- runs are revision 2, the functional ECO on
 each released layout (``make ECO=rev2``, with ``GRADE=1g2`` for r2-02);
 their figures are the sign-off command's, and their cell counts include
-the 17 cells of the patch. A record of each run with its cause and fix is
+the 17 cells of the patch. rel-1.3 and rel-1.3g, the release runs of
+release 1.3, rebuilt r2-01 and r2-02 bit for bit from a clean checkout. A record of each run with its cause and fix is
 in the file named in the last column.
 
-======= ============= ===== === ===== ======== === ===== ========== ========================
-Run     Stage reached WNS   TNS Hold  Overflow DRC Cells Area (um2) Record
-======= ============= ===== === ===== ======== === ===== ========== ========================
-syn-01  synthesis     --    --  --    --       --  49152 37,810     synth_01_multipliers.rst
-pl-01   placement     +36.1 0   --    --       --  66590 39,998     place_01_first.rst
-pl-02   placement     +70.8 0   --    --       --  67559 40,341     place_02_six_stage.rst
-rt-01   GDS           +5.4  0   +15.0 0        0   61156 40,429     clock_tree_to_gds.rst
-so-01   sign-off      +54.8 0   +1.4  0        0   63712 40,665     signoff_01.rst
-ec-01   ECO trial     +56.2 0   +14.6 0        0   64200 41,002     signoff_02.rst
-ec-02   ECO trial     +57.6 0   +12.4 0        0   61341 --         signoff_02.rst
-so-02   sign-off      +52.9 0   +16.0 0        0   63474 40,913     signoff_02.rst
-rel-1   release       +52.9 0   +16.0 0        0   63474 40,913     release_1.rst
-so-03   sign-off      +66.9 0   +16.1 0        0   63260 40,860     pins_01.rst
-rel-1.1 release       +66.9 0   +16.1 0        0   63260 40,860     release_1_1.rst
-gr-01   GDS, 833 ps   +46.2 0   +16.1 0        0   64391 41,055     grade_01.rst
-gr-02   GDS, 833 ps   +49.8 0   +12.2 0        0   65449 41,064     grade_01.rst
-rel-1.2 release, 833  +51.2 0   +10.8 0        0   65449 41,064     release_1_2.rst
-r2-01   ECO, 943 ps   +66.9 0   +16.1 0        0   63277 40,862     revision_2.rst
-r2-02   ECO, 833 ps   +51.2 0   +10.9 0        0   65466 41,066     revision_2.rst
-======= ============= ===== === ===== ======== === ===== ========== ========================
+======== ============= ===== === ===== ======== === ===== ========== ========================
+Run      Stage reached WNS   TNS Hold  Overflow DRC Cells Area (um2) Record
+======== ============= ===== === ===== ======== === ===== ========== ========================
+syn-01   synthesis     --    --  --    --       --  49152 37,810     synth_01_multipliers.rst
+pl-01    placement     +36.1 0   --    --       --  66590 39,998     place_01_first.rst
+pl-02    placement     +70.8 0   --    --       --  67559 40,341     place_02_six_stage.rst
+rt-01    GDS           +5.4  0   +15.0 0        0   61156 40,429     clock_tree_to_gds.rst
+so-01    sign-off      +54.8 0   +1.4  0        0   63712 40,665     signoff_01.rst
+ec-01    ECO trial     +56.2 0   +14.6 0        0   64200 41,002     signoff_02.rst
+ec-02    ECO trial     +57.6 0   +12.4 0        0   61341 --         signoff_02.rst
+so-02    sign-off      +52.9 0   +16.0 0        0   63474 40,913     signoff_02.rst
+rel-1    release       +52.9 0   +16.0 0        0   63474 40,913     release_1.rst
+so-03    sign-off      +66.9 0   +16.1 0        0   63260 40,860     pins_01.rst
+rel-1.1  release       +66.9 0   +16.1 0        0   63260 40,860     release_1_1.rst
+gr-01    GDS, 833 ps   +46.2 0   +16.1 0        0   64391 41,055     grade_01.rst
+gr-02    GDS, 833 ps   +49.8 0   +12.2 0        0   65449 41,064     grade_01.rst
+rel-1.2  release, 833  +51.2 0   +10.8 0        0   65449 41,064     release_1_2.rst
+r2-01    ECO, 943 ps   +66.9 0   +16.1 0        0   63277 40,862     revision_2.rst
+r2-02    ECO, 833 ps   +51.2 0   +10.9 0        0   65466 41,066     revision_2.rst
+rel-1.3  release, ECO  +66.9 0   +16.1 0        0   63277 40,862     release_1_3.rst
+rel-1.3g rel. ECO, 833 +51.2 0   +10.9 0        0   65466 41,066     release_1_3.rst
+======== ============= ===== === ===== ======== === ===== ========== ========================
