@@ -166,3 +166,32 @@ and the make target for the table below; it changes no stage's input.
 On the release checkout, brought to c97249a, ``make signoff`` and then
 ``make GRADE=1g2 signoff`` ran again on the layouts that it had rebuilt.
 
+``make signoff`` rebuilt no layout stage (the base layout of rel-1.3 was
+reused; only its GDS and final extraction, which the revision had not
+needed, were made) and gave, in 37 minutes::
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS moguer_sce: 31 passed; not applicable: frozen, antenna, levels
+
+with every own check passing (list check on the five netlists, scan
+shift, reset X, floorplan, view check 35 of 35) and make's exit status
+0. Release 1.1's layout and figures are unchanged by revision 2.
+
+``make GRADE=1g2 signoff`` then gave, in 33 minutes::
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS moguer_sce_1g2: 31 passed; not applicable: frozen, antenna, levels
+
+with every own check passing and make's exit status 0. ``make
+eco-compare`` on that checkout then wrote runs/revision_2_compare.rst,
+the four configurations' figures side by side from these four sign-off
+runs.
+
+4 Still to run
+==============
+
+``signoff run --release`` on signoff/moguer_sce.toml,
+signoff/moguer_sce_1g2.toml, signoff/moguer_sce_rev2.toml and
+signoff/moguer_sce_1g2_rev2.toml at the release commit has not run yet,
+so release 1.3 has no release commit so far.
+
