@@ -187,11 +187,12 @@ eco-compare`` on that checkout then wrote runs/revision_2_compare.rst,
 the four configurations' figures side by side from these four sign-off
 runs.
 
-4 Still to run
-==============
+4 Runs on the release commit
+============================
 
-``signoff run --release`` on signoff/moguer_sce.toml,
-signoff/moguer_sce_1g2.toml, signoff/moguer_sce_rev2.toml and
-signoff/moguer_sce_1g2_rev2.toml at the release commit has not run yet,
-so release 1.3 has no release commit so far.
-
+The release commit adds the release paragraph of the README (section 3)
+and this section's heading; it changes no stage's input. ``signoff run
+--release`` on signoff/moguer_sce.toml, signoff/moguer_sce_1g2.toml,
+signoff/moguer_sce_rev2.toml and signoff/moguer_sce_1g2_rev2.toml, one
+after the other on the release checkout brought to the release commit,
+is recorded here in the commit that follows it.
