@@ -190,9 +190,56 @@ runs.
 4 Runs on the release commit
 ============================
 
-The release commit adds the release paragraph of the README (section 3)
-and this section's heading; it changes no stage's input. ``signoff run
---release`` on signoff/moguer_sce.toml, signoff/moguer_sce_1g2.toml,
-signoff/moguer_sce_rev2.toml and signoff/moguer_sce_1g2_rev2.toml, one
-after the other on the release checkout brought to the release commit,
-is recorded here in the commit that follows it.
+The release commit 7d6d35b adds the release paragraph of the README
+(section 3) and this section's heading; it changes no stage's input.
+The release checkout, with the builds of sections 1 to 3 in build/, was
+brought to 7d6d35b and ``signoff run --release`` ran on each
+configuration, one after the other, with nothing rebuilt in between:
+
+::
+
+   signoff run signoff/moguer_sce_rev2.toml --release      (26 minutes)
+   PASS  rebuilt      4 of 4 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS moguer_sce_rev2: 32 passed; not applicable: antenna, levels
+
+   signoff run signoff/moguer_sce_1g2_rev2.toml --release  (30 minutes)
+   PASS  rebuilt      4 of 4 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS moguer_sce_1g2_rev2: 32 passed; not applicable: antenna, levels
+
+   signoff run signoff/moguer_sce.toml --release           (30 minutes)
+   PASS  rebuilt      4 of 4 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS moguer_sce: 31 passed; not applicable: frozen, antenna, levels
+
+   signoff run signoff/moguer_sce_1g2.toml --release       (30 minutes)
+   PASS  rebuilt      4 of 4 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS moguer_sce_1g2: 31 passed; not applicable: frozen, antenna, levels
+
+Every check of each run passed; antenna (the kit has no antenna rules)
+and levels (no macro is a hardened block) had nothing to judge, and
+frozen applies only to the revisions. The record checks compared each
+run's figures with its own rows of runs/signoff.csv and found all within
+their bounds. The figures that the runs printed equal those of sections
+1 to 3:
+
+========================= ========== ========== ========== ==========
+Figure                    moguer_sce _1g2       _rev2      _1g2_rev2
+========================= ========== ========== ========== ==========
+period_ns                 0.943      0.833      0.943      0.833
+setup_slack_ns            0.066872   0.051223   0.066872   0.051223
+hold_slack_ns             0.01606    0.01077    0.01606    0.010897
+power_mw                  167.97     182.27     167.97     182.27
+synth_cells               51711      52037      50283      51273
+bench_eval_latency        19         19         20         20
+timed_endpoints           57301      57301      57311      57311
+excepted_endpoints        397        385        402        390
+========================= ========== ========== ========== ==========
+
+Release 1.3 is commit 7d6d35b.

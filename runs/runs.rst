@@ -27,8 +27,10 @@ had 166 and 150 edges over the adjusted capacity, all with free tracks
 each released layout (``make ECO=rev2``, with ``GRADE=1g2`` for r2-02);
 their figures are the sign-off command's, and their cell counts include
 the 17 cells of the patch. rel-1.3 and rel-1.3g, the release runs of
-release 1.3, rebuilt r2-01 and r2-02 bit for bit from a clean checkout. A record of each run with its cause and fix is
-in the file named in the last column.
+release 1.3, rebuilt r2-01 and r2-02 bit for bit from a clean
+checkout; ``signoff run --release`` then passed on all four
+configurations at the release commit 7d6d35b. A record of each run with
+its cause and fix is in the file named in the last column.
 
 ======== ============= ===== === ===== ======== === ===== ========== ========================
 Run      Stage reached WNS   TNS Hold  Overflow DRC Cells Area (um2) Record
