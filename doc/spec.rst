@@ -625,3 +625,180 @@ tr port                       445 ps inside the block. A north pin is at most 30
                               the records
 APB port                      2,972 ps inside the block, unchanged
 ============================= =====================================================================
+
+9 Wide-memory derivative
+========================
+
+The wide-memory derivative carries revision 2's function, registers, ID
+(0x5CE00402), schedule and cycle counts with each fold buffer on four
+fakeram7_256x256 macros instead of eight fakeram_256x128, so that the
+block holds 15 macros instead of 23. It takes the block's place in the
+strip: the block's outline (die 625.05 x 125.01 um), the pin plan of
+section 6 and the block's M9 supply pins, so that its abstract's pins
+equal release 1.1's. Every functional port behaves as revision 2's in
+every cycle. The entry store, prefix, column-eq and row-eq tables are
+unchanged. It is built with make VARIANT=wide from revision 2's patched
+sources and the derivative's own modules, laid out anew through every
+stage, and closed at 943 ps at SS with every limit of the block. This
+section gives what changes.
+
+The kit's views of fakeram7_256x256 (33.25 x 84 um, 523 signal pins on
+its west face on M4, no write mask) are typical-only and give it the
+timing and clock energy per edge of fakeram_256x128, so every figure
+below that rests on them is an estimate.
+
+9.1 Buffer organization
+-----------------------
+
+Folded word k lies in macro k[10:9] at address k[8:1], in half k[0]: the
+low half (bits 127 to 0 of the macro word) holds the even word and the
+high half (bits 255 to 128) the odd word. The fold unit's interface to
+the buffer is revision 2's, with one signal added that marks the write of
+a pass's last word.
+
+* Read. A read stays one cycle: macro access, an eight-way select over
+  the four macros and two halves by the registered macro index and half,
+  and the 128-bit capture register. Each 128-bit word is read in the
+  cycle in which revision 2 reads it, so the 128-bit bus to the centre
+  and every read cycle are kept. The select masks the macros that were
+  not read, since a macro without chip enable drives no defined output.
+* Write. A write carries the whole 256-bit word, since the macro has no
+  write mask. An even word is held in a 128-bit holding register beside
+  its buffer and written with the next odd word, in that word's write
+  cycle. The bus drives the high half of the data input. The low half
+  selects the holding register, or the bus for a lone even write: the
+  write of a pass's last word when that word is even. Passes have
+  2048 >> j pairs, so the only lone even write is round 12's single word,
+  written at once with the bus in both halves. A write of an even word
+  that is not lone enables no macro.
+* Conflicts. Revision 2 writes a buffer only in a cycle in which it does
+  not read it, so a macro never sees a read and a write in one cycle.
+  Odd and lone writes keep those cycles, and even writes use no macro.
+
+In-place folding, low pairs first, still holds. In rounds 2 to 12 pair m
+reads words 2m and 2m + 1, which are macro word m, and the fold of pair
+m writes word m. Macro word j is written once, in the write cycle of
+word 2j + 1, with words 2j and 2j + 1 of the new pass. It is read only by
+pair j of the pass, and pairs go low first with a pair's reads before
+its result, so pair j (j ≤ 2j + 1) has read both old halves before the
+write of pair 2j + 1. The holding register is free again before the next
+even write, which follows the odd write of its own pair, and with an even
+pair count no word is left held at the end of a pass.
+
+In round 1 pair k reads word k and writes word k in the fold pass (the
+evaluate pass writes words k of both buffers with the weights). For an
+even k the new word waits in the holding register, so macro word k/2
+still holds the old word k + 1, which pair k + 1 reads before its result
+and therefore before word k + 1's write, which writes both halves. In the
+evaluate pass nothing reads the buffers, and every word of both buffers
+is written before the fold pass reads it.
+
+9.2 Resets and scan
+-------------------
+
+A core reset ends a running slice. An even word held at that moment is
+never written, and the macro word keeps its old content. This is not
+seen at any port: the interface keeps memory content after a core reset
+but no longer valid, and the next slice's round-1 evaluate pass writes
+every word of both buffers before any read. The holding registers carry
+no reset, like the capture register and the fold unit's data registers,
+and each is loaded by the even write of its pair before the odd write
+uses it. An APB reset alone does not reach the core domain, so a slice
+and its held words go on.
+
+The holding registers are ordinary core-domain flops. They are swapped to
+scan flops and stitched into the eight chains by location as every other
+flop, so the chains grow by 256 flops in all and stay balanced. The macros
+stay outside the chains as in the block.
+
+9.3 Floorplan
+-------------
+
+The row keeps the block's order with one macro for two banks: the value
+buffer (macros 3 to 0), the entry store, the prefix and column-eq tables,
+the row-eq table and the weight buffer (macros 0 to 3), south-flush, in
+back-to-back pairs (R0 and MY) with pins facing the channels, and macro 0
+of each buffer nearest the centre. The entry store keeps its x from the
+block, at 231.930 um, because the kept pk pins stand over its two pairs
+with 1.1 to 1.7 um to spare, and the row is built outwards from it, east
+of the store in the block's places up to the weight buffer.
+
+Each channel is sized from the signal pins that face it against the
+vertical tracks that the block's busiest channel used: 534 pins ran 97%
+of the usable tracks of a 12 um weight-buffer channel, about 46 a micron
+after the router's reserve.
+
+============================ =========== ====== ===========
+Channel                      Facing pins Width  Use
+============================ =========== ====== ===========
+Value macro 2 to macro 1     1,046       23.5   97%
+Value macro 0 to store       790         17.7   97%
+Store to store, tables       534 or less 12.0   97% or less
+Row-eq table to weight 0     523         12.0   95%
+Weight macro 1 to macro 2    1,046       23.5   97%
+============================ =========== ====== ===========
+
+The widths are snapped to the site grid westward and eastward from the
+store. The table gives the row. The row's free ends are then 55.3 um at
+the west and 60.7 um at the east, against 47.5 um in the block, and the
+soft blockages over the channels and their 4 um mouths, the halos and
+the 0.072 um gap inside a pair are the block's.
+
+=========================== ======== ======== ===========
+Macro                       x (um)   Facing   Channel east
+=========================== ======== ======== ===========
+Value macro 3               57.456   West     (pair)
+Value macro 2               90.828   East     23.504
+Value macro 1               147.582  West     (pair)
+Value macro 0               180.954  East     17.726
+Entry store 0 to 3          231.930  as block 12.0
+Prefix, column-eq, row-eq   322.974  as block 12.0
+Weight macro 0              405.432  West     (pair)
+Weight macro 1              438.804  East     23.504
+Weight macro 2              495.558  West     (pair)
+Weight macro 3              528.930  East     --
+=========================== ======== ======== ===========
+
+The logic band (36.69 um), the grid of section 6 with its M9 supply
+pins, the clock trunk on M6 and M7 with its wide rule, the SRAM clock
+buffers and the placement density of 0.62 are the block's. The macros'
+area is 31,273.6 um² against 31,401.3 um², so the outline starts at
+51.65% with the block's first synthesis, plus the holding registers.
+
+9.4 Timing budgets
+------------------
+
+============================= =====================================================================
+Path                          Budget and wire at 943 ps
+============================= =====================================================================
+Fold-buffer read              943 − 28 uncertainty − 240 macro access − 30 setup − 20 skew = 625 ps
+                              for the half and macro select and wire. A buffer spans 157 um
+                              against 170 um in the block, so no read wire is longer
+Fold-buffer write, bus        943 − 28 − 20 skew − 60 macro setup = 835 ps from the fold unit's
+                              result register through the half select to the data pins of the
+                              far macro, up to about 300 um
+Fold-buffer write, held word  835 ps from the holding register through the select; the register
+                              lies beside its buffer
+Macro pin hold                About 50 ps at each corner on the macros' M4 pins, as in the block,
+                              met by the flow's hold repair
+Ports                         Section 7.1, unchanged with the pin plan
+============================= =====================================================================
+
+9.5 Expected figures
+--------------------
+
+* Power (estimate, from the typical views): each fakeram_256x128 takes
+  2.69 pJ a clock cycle whatever its enable and 0.129 mW of leakage, so
+  eight fewer macros save about 24 mW on the workload at 943 ps. The
+  data pins' internal power does not go with them, since the wide macros
+  take the same bits, so the saving is expected between about 24 mW and
+  at most about 41 mW. The comparison table of the records gives the
+  measured macro, clock and leakage parts.
+* Static IR drop (estimate): the same grid carries about 14% less power,
+  so each rail's drop should fall from revision 2's 1.23% and 0.97%
+  toward 1.1% and 0.85%, with the sign-off run giving the figure.
+* Cells: the two holding registers add 256 flops and their selects 256
+  two-input multiplexers, about 110 um² and 1% of the cells, while the
+  address and enable logic of four fewer macros a buffer goes.
+* Latency 20 cycles and 64,834 cycles a slice on the workload, as in
+  revision 2, since no read or write cycle moves.
