@@ -131,3 +131,51 @@ C9   Low      The interface gave revision 2 one pin plan and abstract, and  Sect
               the compact, with the same ID, has others; its source was not section says that the compact has its own outline, pins and
               named                                                         abstract and the same ID
 ==== ======== ============================================================= ============================================================ ======================================
+
+
+5 Review of the wide-memory derivative's plan
+=============================================
+
+The wide-memory derivative's plan (Moguer-SCE specification, section 9)
+was reviewed before its RTL and layout, first by its own authors (W1 to
+W4), then by a reviewer who had no part in it, against the requirements,
+the specification and the interface (W5 to W13). The table gives each
+fault with its fix, now in the specification, or the reason for none,
+and the test or run that covers it. The runs are recorded in Moguer-SCE
+runs (runs wd-01 onwards).
+
+==== ======== ============================================================= ============================================================ ======================================
+Id   Severity Failing case                                                  Fix                                                          Covered by
+==== ======== ============================================================= ============================================================ ======================================
+W1   Medium   Channels sized at 20 and 12 um would run 114% and 143% of     Channels of 23.5 and 17.7 um from the pins that face them;   Global route of wd-01 (4 overflowing
+              their usable tracks, and a centred row would move the store   the row is built outwards from the store at 231.930 um       edges over the row), floorplan check
+              2.9 um under the pk pins                                                                                                   (store x, channels, pk pins over the
+                                                                                                                                         store's pairs) and its bad cases
+W2   Low      Without the select, round 12's lone even write would store    The low half of the data input takes the bus for the pass's  The buffer's unit bench (lone even
+              the bus in the odd half and leave round 11's held word in     last word when it is even                                    write read back from the even half)
+              the even half
+W3   Low      The saving is not eight macros' whole power: data-pin power   Section 9.5 gives the saving as a range                      Comparison table's power parts
+              stays
+W4   Low      A lockstep compare on netlists fails on scan_out, because     The lockstep run compares the functional outputs, and leaves The lockstep run
+              chains stitched by location end on other flops                scan_out out on netlists
+W5   Medium   The requirements fix two buffers of eight 256x128 macros and  None: the derivative is asked for with limits of its own     The derivative's sign-off on its own
+              23 macros, and the derivative has 15                          (the block's, with a budget for the 256x256 macro); the      limits, and the list check's count
+                                                                            block keeps the requirements' macros                         of 15 macros
+W6   Medium   The free ends grow to 55.3 and 60.7 um, and the outer macros  Kept open: cells there serve the outer macros' 523 pins,     Global route of wd-01 (no overflow at
+              face them with 523 pins each; section 8 soft-blocked the      and the block's 47.5 um ends held no read logic. Judged at   the ends) and the read paths of the
+              compact's narrower ends to keep read logic off them           global route and on the read paths                           records
+W7   Low      The channel table counted 534 or fewer pins at the tables,    Section 9.3 lists every channel, the block's 788-pin channel  Global route of wd-01 (channels)
+              but the column-eq and row-eq tables face one channel with     with the pocket that serves it, and calls the new widths
+              788 pins                                                      scaled from one measured channel
+W8   Low      Passes were given 2048 >> j pairs, which puts the lone even   4096 >> j in round j                                         The buffer's unit bench and the
+              write in round 11                                                                                                          lockstep run on the workload
+W9   Low      The pair gap is 0.122 um, not the block's 0.072 um, since     Section 9.3 states 0.122 um and the reason                   Floorplan check (pair gap under 0.13
+              the 33.25 um macro is no whole number of sites                                                                             um)
+W10  Low      No wrapper or model was named for the new macro; the kit's    Section 9.1 names the wrapper and the project's model        The bench and the lockstep run with
+              model ORs a write into the old word                                                                                        the project's model
+W11  Low      The interface did not name the derivative, and each scan      The interface's revisions section and section 9.2 give the   Scan shift through all eight chains
+              chain grows by about 32 flops                                 derivative and its chain lengths                             on the final netlist
+W12  Low      The cell estimate left out the load enables and the hold      Section 9.5 counts them                                      Cell counts of the comparison table
+              buffers on the holding registers' short paths
+W13  Low      The IR estimate scaled a local peak drop by total power       Section 9.5 claims only a drop no higher than revision 2's   The derivative's sign-off (ir)
+==== ======== ============================================================= ============================================================ ======================================

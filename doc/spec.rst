@@ -667,13 +667,19 @@ a pass's last word.
   its buffer and written with the next odd word, in that word's write
   cycle. The bus drives the high half of the data input. The low half
   selects the holding register, or the bus for a lone even write: the
-  write of a pass's last word when that word is even. Passes have
-  2048 >> j pairs, so the only lone even write is round 12's single word,
-  written at once with the bus in both halves. A write of an even word
-  that is not lone enables no macro.
+  write of a pass's last word when that word is even. Round j's passes
+  have 4096 >> j pairs, so the only lone even write is round 12's single
+  word, written at once with the bus in both halves. A write of an even
+  word that is not lone enables no macro.
 * Conflicts. Revision 2 writes a buffer only in a cycle in which it does
   not read it, so a macro never sees a read and a write in one cycle.
   Odd and lone writes keep those cycles, and even writes use no macro.
+
+The new macro has a wrapper (sce_sram_256x256) like the others, and the
+project's own model of it, which replaces the whole word on a write,
+reads the old word in a write cycle and drives X after a cycle without
+chip enable. The kit's model ORs a write into the old word, which would
+corrupt the paired write.
 
 In-place folding, low pairs first, still holds. In rounds 2 to 12 pair m
 reads words 2m and 2m + 1, which are macro word m, and the fold of pair
@@ -708,8 +714,9 @@ and its held words go on.
 
 The holding registers are ordinary core-domain flops. They are swapped to
 scan flops and stitched into the eight chains by location as every other
-flop, so the chains grow by 256 flops in all and stay balanced. The macros
-stay outside the chains as in the block.
+flop. The chains grow by about 32 flops each, to 1,298 or 1,299 flops
+against 1,266 or 1,267 in revision 2, and chip test shifts accordingly.
+The macros stay outside the chains as in the block.
 
 9.3 Floorplan
 -------------
@@ -733,16 +740,26 @@ Channel                      Facing pins Width  Use
 ============================ =========== ====== ===========
 Value macro 2 to macro 1     1,046       23.5   97%
 Value macro 0 to store       790         17.7   97%
-Store to store, tables       534 or less 12.0   97% or less
+Store 1 to store 2           534         12.0   97%
+Store 3 to prefix table      342         12.0   62%
+Column-eq to row-eq table    788         12.0   143%
 Row-eq table to weight 0     523         12.0   95%
 Weight macro 1 to macro 2    1,046       23.5   97%
 ============================ =========== ====== ===========
 
+The channel between the column-eq and row-eq tables is the block's. Its
+row-eq pins escape into the open pocket above the 46.8 um tall table, so
+its count alone does not predict its use. The 23.5 and 17.7 um widths
+are scaled from the one measured channel, and the trial global route
+judges each channel.
+
 The widths are snapped to the site grid westward and eastward from the
 store. The table gives the row. The row's free ends are then 55.3 um at
 the west and 60.7 um at the east, against 47.5 um in the block, and the
-soft blockages over the channels and their 4 um mouths, the halos and
-the 0.072 um gap inside a pair are the block's.
+soft blockages over the channels and their 4 um mouths and the halos are
+the block's. The 33.25 um macro is not a whole number of sites, and 617
+sites would leave 0.068 um, under M4's wide-metal spacing, so the two
+macros of a buffer pair stand 0.122 um apart.
 
 =========================== ======== ======== ===========
 Macro                       x (um)   Facing   Channel east
@@ -794,11 +811,14 @@ Ports                         Section 7.1, unchanged with the pin plan
   take the same bits, so the saving is expected between about 24 mW and
   at most about 41 mW. The comparison table of the records gives the
   measured macro, clock and leakage parts.
-* Static IR drop (estimate): the same grid carries about 14% less power,
-  so each rail's drop should fall from revision 2's 1.23% and 0.97%
-  toward 1.1% and 0.85%, with the sign-off run giving the figure.
-* Cells: the two holding registers add 256 flops and their selects 256
-  two-input multiplexers, about 110 um² and 1% of the cells, while the
-  address and enable logic of four fewer macros a buffer goes.
+* Static IR drop (estimate): the same grid carries less power, and the
+  saving lies in the buffers' parts of the row, so each rail's drop is
+  expected no higher than revision 2's 1.23% and 0.97%. The worst drop
+  may lie in the band, and the sign-off run gives the figure.
+* Cells: the two holding registers add 256 flops with their load enables
+  and their selects 256 two-input multiplexers, about 110 um² and 1.5% of
+  the cell area, with hold buffers on the short paths from the holding
+  registers to the macros' data pins. The address and enable logic of
+  four fewer macros a buffer goes.
 * Latency 20 cycles and 64,834 cycles a slice on the workload, as in
   revision 2, since no read or write cycle moves.
