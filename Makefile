@@ -32,10 +32,11 @@ endif
 endif
 
 # Derivative. VARIANT=compact lays revision 2 out anew from its RTL in the
-# compact outline, through every stage, in build/compact; its settings by
-# stage are in flow/variant_compact.mk. A derivative takes no grade and no
-# functional ECO.
-VARIANTS     := compact
+# compact outline, through every stage, in build/compact; VARIANT=wide puts
+# each fold buffer on four 256x256 macros in the block's outline, in
+# build/wide. Each one's settings by stage are in flow/variant_NAME.mk. A
+# derivative takes no grade and no functional ECO.
+VARIANTS     := compact wide
 VARIANT      ?=
 ifneq ($(VARIANT),)
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
@@ -48,6 +49,7 @@ endif
 # The revision whose patched sources a build reads: a functional ECO's own,
 # or the one that a derivative carries
 SOURCES_OF_compact := rev2
+SOURCES_OF_wide    := rev2
 SOURCE_REVISION    := $(if $(VARIANT),$(SOURCES_OF_$(VARIANT)),$(ECO))
 
 BASE_BUILD   := build$(if $(GRADE),/$(GRADE))$(if $(VARIANT),/$(VARIANT))
@@ -73,7 +75,7 @@ SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 
 SDC_FILES     = $(SYNTH_SDC) constraints/func_mode.sdc constraints/shift.sdc constraints/common.sdc
 APPROVED     := $(KIT)/approved_cells.txt
-MACRO_COUNT  := 23
+MACRO_COUNT  := $(if $(filter wide,$(VARIANT)),15,23)
 
 .PHONY: all views synth eq eq-synth check-list test-cell-list FORCE
 all: synth
@@ -142,7 +144,13 @@ eco_design_args = --design $(call eco_base_of,$(1),$(2)) --sources build$(if $(2
 # A derivative's design description is that of the revision that it
 # carries, with the sources patched in its own build folder.
 variant_design_args = --design design.json --sources build/$(1)/src \
-                      $(addprefix --test ,$(ECO_TESTS_$(SOURCES_OF_$(1)))) --out design_$(1).json
+                      $(addprefix --test ,$(ECO_TESTS_$(SOURCES_OF_$(1)))) \
+                      $(addprefix --add-file ,$(VARIANT_FILES_$(1))) $(addprefix --add-macro ,$(VARIANT_MACROS_$(1))) \
+                      --out design_$(1).json
+
+# Modules that a derivative adds to the revision's sources, and its macros
+VARIANT_FILES_wide  := rtl/sce_sram_256x256.sv
+VARIANT_MACROS_wide := fakeram7_256x256
 
 .PHONY: eco-design check-eco-design test-eco-design
 eco-design:
@@ -168,13 +176,17 @@ test-eco-design:
 
 # The released RTL and testbench stay as they are; a revision's patches are
 # applied to a copy in its build folder, which its design description names.
+# A derivative's own modules in variant/NAME/rtl then replace or join the
+# revision's, and its patch in variant/NAME is applied last.
 ECO_SOURCES  = $(BUILD)/src
 ECO_PATCHES  = eco/$(SOURCE_REVISION)/rtl.patch eco/$(SOURCE_REVISION)/tb.patch
+VARIANT_RTL  = $(if $(VARIANT),$(sort $(wildcard variant/$(VARIANT)/rtl/*.sv)))
+VARIANT_PATCHES = $(if $(VARIANT),$(wildcard variant/$(VARIANT)/rtl.patch))
 
 .PHONY: eco-sources
 ifneq ($(SOURCE_REVISION),)
 $(ECO_SOURCES)/patch.hash: FORCE
-	$(call stamp,$(ECO_PATCHES) $(sort $(wildcard rtl/*.sv)) tb/moguer_sce_tb.sv $(sort $(wildcard tb/models/*.sv)))
+	$(call stamp,$(ECO_PATCHES) $(VARIANT_RTL) $(VARIANT_PATCHES) $(sort $(wildcard rtl/*.sv)) tb/moguer_sce_tb.sv $(sort $(wildcard tb/models/*.sv)))
 
 $(ECO_SOURCES)/applied: $(ECO_SOURCES)/patch.hash
 	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb
@@ -182,6 +194,10 @@ $(ECO_SOURCES)/applied: $(ECO_SOURCES)/patch.hash
 	cp -r rtl $(ECO_SOURCES)/
 	cp -r tb/moguer_sce_tb.sv tb/models $(ECO_SOURCES)/tb/
 	@for patch in $(ECO_PATCHES); do \
+	   patch -p1 -d $(ECO_SOURCES) < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
+	 done
+	$(if $(VARIANT_RTL),cp $(VARIANT_RTL) $(ECO_SOURCES)/rtl/)
+	@for patch in $(VARIANT_PATCHES); do \
 	   patch -p1 -d $(ECO_SOURCES) < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
 	 done
 	touch $@
@@ -410,6 +426,26 @@ release-views: handoff
 	@mkdir -p $(COMMITTED_VIEWS)
 	cp $(if $(VIEW_VARIANT),$(if $(VARIANT),$(VIEW_DIR)/moguer_sce.lef),$(VIEW_DIR)/moguer_sce.lef) \
 	  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/moguer_sce_$(corner).lib) $(COMMITTED_VIEWS)/
+
+# A derivative that takes the block's place in the strip keeps release 1.1's
+# abstract pins, supplies and outline, while its obstructions follow its own
+# layout. The comparison must fail on a pin moved by one track.
+LEF_PINS_REFERENCE = views/$(TOP).lef
+
+.PHONY: check-lef-pins test-lef-pins
+check-lef-pins:
+	python3 scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(VIEW_DIR)/$(TOP).lef
+
+test-lef-pins:
+	@mkdir -p $(CHECKS)/lef_pins
+	@awk '/^  PIN tr_out_ready$$/ {pin = 1} pin && /^ *RECT / {$$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048); pin = 0} {print}' \
+	   $(LEF_PINS_REFERENCE) > $(CHECKS)/lef_pins/moved_pin.lef
+	@! python3 scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(CHECKS)/lef_pins/moved_pin.lef > $(CHECKS)/lef_pins/moved_pin.log
+	@grep -q '^compare lef pins: pin tr_out_ready differs$$' $(CHECKS)/lef_pins/moved_pin.log \
+	   || { cat $(CHECKS)/lef_pins/moved_pin.log; exit 1; }
+	@! python3 scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(CHECKS)/lef_pins/absent.lef > $(CHECKS)/lef_pins/absent.log
+	@grep -q '^compare lef pins: error: cannot read' $(CHECKS)/lef_pins/absent.log || { cat $(CHECKS)/lef_pins/absent.log; exit 1; }
+	@echo "test-lef-pins: $$(grep FAIL $(CHECKS)/lef_pins/moved_pin.log); a missing abstract ended in an error"
 
 # The views are read back as the chip reads them. Port budgets count from
 # the mean clock arrivals that the sign-off run reports.

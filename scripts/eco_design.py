@@ -13,13 +13,24 @@ import json
 import sys
 
 
-def eco_design(design_path, sources, tests):
+def eco_design(design_path, sources, tests, added_files=(), added_macros=()):
     with open(design_path) as handle:
         design = json.load(handle)
     files = design.get("files") or []
     if not files or not all(path.startswith("rtl/") for path in files):
         raise ValueError(f"{design_path} lists sources outside rtl/")
+    for path in added_files:
+        if path in files or not path.startswith("rtl/"):
+            raise ValueError(f"{path} is listed already or lies outside rtl/")
+        last_wrapper = max(i for i, name in enumerate(files) if name.startswith("rtl/sce_sram_"))
+        files.insert(last_wrapper + 1, path)
     design["files"] = [f"{sources}/{path}" for path in files]
+    macros = design.get("macros") or []
+    for macro in added_macros:
+        if macro in macros:
+            raise ValueError(f"{macro} is a macro of {design_path} already")
+        macros.append(macro)
+    design["macros"] = macros
     bench = design.get("bench") or {}
     if bench.get("files") != ["tb/moguer_sce_tb.sv"]:
         raise ValueError(f"{design_path} has another testbench")
@@ -38,12 +49,14 @@ def main():
     parser.add_argument("--design", required=True, help="the grade's design description")
     parser.add_argument("--sources", required=True, help="folder of the patched rtl/ and tb/")
     parser.add_argument("--test", action="append", default=[], help="a new bench run's plusargs")
+    parser.add_argument("--add-file", action="append", default=[], help="a module that the revision adds, under rtl/")
+    parser.add_argument("--add-macro", action="append", default=[], help="a macro that the revision adds")
     parser.add_argument("--out", required=True, help="the revision's design description")
     parser.add_argument("--check", action="store_true", help="compare with --out instead of writing it")
     args = parser.parse_args()
 
     try:
-        text = eco_design(args.design, args.sources, args.test)
+        text = eco_design(args.design, args.sources, args.test, args.add_file, args.add_macro)
     except (OSError, ValueError) as error:
         print(f"eco design: error: {error}")
         return 2
