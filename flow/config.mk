@@ -48,6 +48,13 @@ export MACRO_PAIR_GAP        = 0.072
 export CHANNEL_MOUTH         = 4.0
 # Soft blockage over the row's free ends, below the macros' top (0 or 1)
 export ROW_END_KEEPOUT       = 0
+# Macro of the fold buffers and its count a buffer; channel widths west to
+# east in um (empty: MACRO_CHANNEL everywhere); the unit and x in um of the
+# pair that stays put (empty: the row is centred)
+export BUFFER_MACRO          = fakeram_256x128
+export BUFFER_MACROS         = 8
+export MACRO_CHANNELS        =
+export MACRO_ROW_ANCHOR      =
 
 # Signal pins by group: edge, layer, first position, pitch and order
 export PIN_PLAN              = flow/pin_plan.tcl

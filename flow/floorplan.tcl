@@ -79,14 +79,16 @@ proc by_index {insts unit order} {
     return $sorted
 }
 
-set value_banks  [by_index [macros_of fakeram_256x128 u_value_buffer] u_value_buffer decreasing]
+set buffer_macro [setting BUFFER_MACRO]
+set value_banks  [by_index [macros_of $buffer_macro u_value_buffer] u_value_buffer decreasing]
 set store        [by_index [macros_of fakeram_256x128 u_entry_store] u_entry_store increasing]
 set prefix       [macros_of fakeram7_256x32]
 set column_eq    [macros_of fakeram_256x128 u_weight_gen]
 set row_eq       [macros_of fakeram7_64x256 u_weight_gen]
-set weight_banks [by_index [macros_of fakeram_256x128 u_weight_buffer] u_weight_buffer increasing]
+set weight_banks [by_index [macros_of $buffer_macro u_weight_buffer] u_weight_buffer increasing]
 
-foreach {group count} [list value_banks 8 store 4 prefix 1 column_eq 1 row_eq 1 weight_banks 8] {
+set buffer_count [setting BUFFER_MACROS]
+foreach {group count} [list value_banks $buffer_count store 4 prefix 1 column_eq 1 row_eq 1 weight_banks $buffer_count] {
     if {[llength [set $group]] != $count} {
         error "macro query: $group holds [llength [set $group]] macros, $count expected"
     }
@@ -115,41 +117,100 @@ proc snap_up {value step} {
 }
 
 set channel [expr {round([setting MACRO_CHANNEL] * $dbu)}]
-set row_width [expr {([llength $pairs] - 1) * $channel}]
-foreach pair $pairs {
-    foreach inst $pair {
-        incr row_width [[$inst getMaster] getWidth]
+set pair_gap [expr {round([setting MACRO_PAIR_GAP] * $dbu)}]
+set y [$core yMin]
+
+# Channel widths west to east: one each, or the one width everywhere
+set channel_widths {}
+if {[setting MACRO_CHANNELS] eq ""} {
+    foreach pair [lrange $pairs 1 end] { lappend channel_widths $channel }
+} else {
+    foreach width [setting MACRO_CHANNELS] { lappend channel_widths [expr {round($width * $dbu)}] }
+    if {[llength $channel_widths] != [llength $pairs] - 1} {
+        error "macro row: [llength $channel_widths] channel widths for [llength $pairs] pairs"
     }
-    incr row_width $site_width
 }
 
-set x [expr {([$core xMin] + [$core xMax] - $row_width) / 2}]
-set x [snap_up [expr {$x - [$core xMin]}] $site_width]
-set x [expr {$x + [$core xMin]}]
-set y [$core yMin]
+proc snap_down {value step} {
+    return [expr {($value / $step) * $step}]
+}
 
 # The first macro of a pair keeps its pins on the west face, the second is
 # mirrored so that its pins face east. The macros' M4 blockages reach their
 # edges and count as wide metal, so the two stand at least the wide-metal
 # spacing apart.
-set pair_gap [expr {round([setting MACRO_PAIR_GAP] * $dbu)}]
-set channels {}
-set pair_number 0
-foreach pair $pairs {
-    if {$pair_number > 0} {
-        set x [expr {[$core xMin] + [snap_up [expr {$east_edge + $channel - [$core xMin]}] $site_width]}]
-        lappend channels [list $east_edge $x]
-    }
+proc place_pair {pair x} {
     set orientation R0
     foreach inst $pair {
         $inst setOrient $orientation
-        $inst setLocation $x $y
+        $inst setLocation $x $::y
         $inst setPlacementStatus FIRM
         set east_edge [expr {$x + [[$inst getMaster] getWidth]}]
-        set x [expr {[$core xMin] + [snap_up [expr {$east_edge + $pair_gap - [$core xMin]}] $site_width]}]
+        set x [expr {[$::core xMin] + [snap_up [expr {$east_edge + $::pair_gap - [$::core xMin]}] $::site_width]}]
         set orientation MY
     }
-    incr pair_number
+    return $east_edge
+}
+
+# West edge of a pair whose east edge may reach x at most
+proc pair_west_of {pair x} {
+    foreach inst [lreverse $pair] {
+        set x [expr {[$::core xMin] + [snap_down [expr {$x - [[$inst getMaster] getWidth] - [$::core xMin]}] $::site_width]}]
+        set west $x
+        set x [expr {$x - $::pair_gap}]
+    }
+    return $west
+}
+
+# Without an anchor the row is centred. With one, the pair that holds the
+# anchor's unit keeps the given x and the row is built outwards from it.
+if {[setting MACRO_ROW_ANCHOR] eq ""} {
+    set anchor 0
+    set row_width 0
+    foreach pair $pairs width [concat 0 $channel_widths] {
+        incr row_width $width
+        foreach inst $pair {
+            incr row_width [[$inst getMaster] getWidth]
+        }
+        incr row_width $site_width
+    }
+    set x [expr {([$core xMin] + [$core xMax] - $row_width) / 2}]
+    set x [snap_up [expr {$x - [$core xMin]}] $site_width]
+    set x [expr {$x + [$core xMin]}]
+} else {
+    lassign [setting MACRO_ROW_ANCHOR] anchor_unit anchor_x
+    set anchor -1
+    for {set index 0} {$index < [llength $pairs]} {incr index} {
+        if {[string first $anchor_unit [[lindex $pairs $index 0] getName]] >= 0} {
+            set anchor $index
+            break
+        }
+    }
+    if {$anchor < 0} {
+        error "macro row: no pair holds $anchor_unit"
+    }
+    set x [expr {round($anchor_x * $dbu)}]
+    if {($x - [$core xMin]) % $site_width != 0} {
+        error "macro row: anchor x $anchor_x is off the site grid"
+    }
+}
+
+set starts [dict create $anchor $x]
+for {set index [expr {$anchor - 1}]} {$index >= 0} {incr index -1} {
+    set east_limit [expr {[dict get $starts [expr {$index + 1}]] - [lindex $channel_widths $index]}]
+    dict set starts $index [pair_west_of [lindex $pairs $index] $east_limit]
+}
+
+set channels {}
+for {set index 0} {$index < [llength $pairs]} {incr index} {
+    if {$index > $anchor} {
+        set x [expr {[$core xMin] + [snap_up [expr {$east_edge + [lindex $channel_widths [expr {$index - 1}]] - [$core xMin]}] $site_width]}]
+        dict set starts $index $x
+    }
+    if {$index > 0} {
+        lappend channels [list $east_edge [dict get $starts $index]]
+    }
+    set east_edge [place_pair [lindex $pairs $index] [dict get $starts $index]]
 }
 
 check_macros

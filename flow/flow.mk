@@ -49,6 +49,7 @@ endef
 
 FLOORPLAN_SETTINGS = DESIGN_TOP TIMING_CORNER MACRO_MASTERS START_CELL_AREA DIE_WIDTH DIE_HEIGHT CORE_MARGIN PLACE_SITE \
                      MACRO_CHANNEL MACRO_PAIR_GAP MACRO_HALO_X MACRO_HALO_Y CHANNEL_MOUTH ROW_END_KEEPOUT \
+                     BUFFER_MACRO BUFFER_MACROS MACRO_CHANNELS MACRO_ROW_ANCHOR \
                      PIN_PLAN TAP_CELL TAP_DISTANCE
 GRID_SETTINGS      = GRID_PIN_LAYER GRID_STRAPS GRID_MACRO_STRAPS GRID_CUT_PITCH_M6_M7 GRID_CUT_PITCH_M8_M9 \
                      GRID_RESISTANCE_M8 GRID_RESISTANCE_M9
@@ -197,6 +198,8 @@ check-floorplan:
 # Each case damages the placed layout or a setting, and names the item that
 # must fail; the target fails if the check passes or fails elsewhere.
 FLOORPLAN_BAD_CASES = $(sort $(filter-out tests/cases/floorplan/guard_%,$(wildcard tests/cases/floorplan/*.tcl)))
+# A derivative adds cases of its own targets
+FLOORPLAN_BAD_CASES += $(if $(VARIANT),$(sort $(wildcard tests/cases/floorplan_$(VARIANT)/*.tcl)))
 
 check-floorplan-bad: $(FLOW_DIR)/6_detail_place.def
 	@for case in $(FLOORPLAN_BAD_CASES); do \

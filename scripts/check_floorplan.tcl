@@ -9,10 +9,14 @@ source flow/common.tcl
 # ----------------------------------------------------------------------------
 
 # The block's targets, and those that a derivative's plan changes (the
-# Moguer-SCE specification, sections 6 and 8)
+# Moguer-SCE specification, sections 6, 8 and 9). Each channel's width is
+# given west to east where a plan sizes them one by one, and the entry
+# store's x where the row is built from it.
 set targets {
-    block   {start_utilization 52.0}
-    compact {start_utilization 60.0}
+    block   {start_utilization 52.0 buffer_macro fakeram_256x128 buffer_count 8 channels {} store_x {}}
+    compact {start_utilization 60.0 buffer_macro fakeram_256x128 buffer_count 8 channels {} store_x {}}
+    wide    {start_utilization 52.0 buffer_macro fakeram7_256x256 buffer_count 4
+             channels {23.5 17.7 12.0 12.0 12.0 12.0 23.5} store_x 231.930}
 }
 set target_name [setting FLOORPLAN_TARGETS]
 if {![dict exists $targets $target_name]} {
@@ -32,14 +36,15 @@ set chain_count         8
 set avoid_last          sync
 
 # West to east: group, count, macro, unit and order of the bank numbers
-set macro_row {
-    value_buffer  8 fakeram_256x128 u_value_buffer     decreasing
-    entry_store   4 fakeram_256x128 u_entry_store      increasing
-    prefix        1 fakeram7_256x32 u_index_translator increasing
-    column_eq     1 fakeram_256x128 u_weight_gen       increasing
-    row_eq        1 fakeram7_64x256 u_weight_gen       increasing
-    weight_buffer 8 fakeram_256x128 u_weight_buffer    increasing
-}
+set macro_row [list \
+    value_buffer  $buffer_count $buffer_macro   u_value_buffer     decreasing \
+    entry_store   4             fakeram_256x128 u_entry_store      increasing \
+    prefix        1             fakeram7_256x32 u_index_translator increasing \
+    column_eq     1             fakeram_256x128 u_weight_gen       increasing \
+    row_eq        1             fakeram7_64x256 u_weight_gen       increasing \
+    weight_buffer $buffer_count $buffer_macro   u_weight_buffer    increasing]
+# A channel sized on its own may be wider by the snap to the site grid
+set channel_snap        0.1
 set pin_groups {
     south {pk_*}
     north {tr_*}
@@ -194,7 +199,16 @@ foreach entry $row {
 
 # Back-to-back pairs (R0, then MY) parted by channels; the row-eq table
 # stands alone.
-set pairing {1 0 1 0 1 0 1 0  1 0 1 0  1 0  1  1 0 1 0 1 0 1 0}
+set pairing {}
+foreach {group count master unit order} $macro_row {
+    switch $group {
+        prefix  { lappend pairing 1 }
+        column_eq { lappend pairing 0 }
+        row_eq  { lappend pairing 1 }
+        default { for {set index 0} {$index < $count} {incr index} { lappend pairing [expr {$index % 2 == 0}] } }
+    }
+}
+set channel_index 0
 set previous_east ""
 foreach entry $row opens_pair $pairing {
     if {$entry eq ""} { break }
@@ -209,7 +223,13 @@ foreach entry $row opens_pair $pairing {
     set gap [expr {$previous_east eq "" ? 0.0 : double([$box xMin] - $previous_east) / $dbu}]
     if {$opens_pair} {
         set expected R0
-        if {$previous_east ne "" && ($gap < $channel_min || $gap > $channel_max)} {
+        if {$previous_east ne "" && $channels ne ""} {
+            set width [lindex $channels $channel_index]
+            if {$gap < $width - 0.001 || $gap > $width + $channel_snap} {
+                lappend faults [format "channel west of %s is %.3f um, not %.1f" [$inst getName] $gap $width]
+            }
+            incr channel_index
+        } elseif {$previous_east ne "" && ($gap < $channel_min || $gap > $channel_max)} {
             lappend faults [format "channel west of %s is %.2f um, not %.0f to %.0f" \
                 [$inst getName] $gap $channel_min $channel_max]
         }
@@ -224,6 +244,19 @@ foreach entry $row opens_pair $pairing {
         lappend faults "[$inst getName] is [$inst getOrient], $expected expected"
     }
     set previous_east [$box xMax]
+}
+
+# The entry store stays under the pk pins where the row is built from it
+if {$store_x ne ""} {
+    foreach entry $row {
+        lassign $entry group inst
+        if {$group eq "entry_store"} {
+            if {[[$inst getBBox] xMin] != round($store_x * $dbu)} {
+                lappend faults "entry store starts at x [um [[$inst getBBox] xMin]] um, not $store_x"
+            }
+            break
+        }
+    }
 }
 verdict macros $faults
 
@@ -310,12 +343,27 @@ proc pin_box {bterm} {
 set faults {}
 set store_west 1e12
 set store_east -1e12
+set store_boxes {}
 foreach entry $row {
     lassign $entry group inst
     if {$group eq "entry_store"} {
         set store_west [expr {min($store_west, [[$inst getBBox] xMin])}]
         set store_east [expr {max($store_east, [[$inst getBBox] xMax])}]
+        lappend store_boxes [$inst getBBox]
     }
+}
+
+# The low half of the packed stream stands over the store's first pair, the
+# high half and its controls over the second
+set store_pairs {}
+foreach {west east} $store_boxes {
+    lappend store_pairs [list [$west xMin] [$east xMax]]
+}
+proc store_pair_of {name} {
+    if {[regexp {^pk_data\[(\d+)\]$} $name -> bit] && $bit < 64} {
+        return 0
+    }
+    return 1
 }
 set macro_top 0
 foreach inst $macros {
@@ -359,6 +407,11 @@ foreach bterm [$block getBTerms] {
         south {
             if {$x < $store_west || $x > $store_east} {
                 lappend faults "$name at x [um $x] um is not across the entry store"
+            } elseif {[llength $store_pairs] == 2} {
+                lassign [lindex $store_pairs [store_pair_of $name]] pair_west pair_east
+                if {[$box xMin] < $pair_west || [$box xMax] > $pair_east} {
+                    lappend faults "$name at x [um $x] um is not over entry-store pair [store_pair_of $name]"
+                }
             }
         }
         north {

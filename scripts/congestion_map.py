@@ -101,7 +101,8 @@ def main():
         for kind, capacity, usage, over, x1, y1, x2, y2 in entries:
             shade = max(0, 230 - 50 * over)
             paint(x1, y1, x2, y2, [255, shade, shade] if kind == "Horizontal" else [shade, shade, 255])
-        sizes = {"fakeram_256x128": (16.72, 84.0), "fakeram7_256x32": (8.36, 42.0), "fakeram7_64x256": (33.25, 46.8)}
+        sizes = {"fakeram_256x128": (16.72, 84.0), "fakeram7_256x32": (8.36, 42.0), "fakeram7_64x256": (33.25, 46.8),
+                 "fakeram7_256x256": (33.25, 84.0)}
         with open(args.def_file) as handle:
             text = handle.read()
         units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))

@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
-# mirrored_bank.tcl  Weight bank 0 turned to face the wrong channel
+# mirrored_bank.tcl  Weight macro 0 turned to face the wrong channel
 # ----------------------------------------------------------------------------
 # fails: macros
 
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match *u_weight_buffer*bank*0*u_macro [$inst getName]]} {
+    if {[string match *u_weight_buffer.g_*0*.u_sram.u_macro [$inst getName]]} {
         set box [$inst getBBox]
         set x [$box xMin]
         set y [$box yMin]
