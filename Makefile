@@ -379,6 +379,53 @@ bench-released: $(if $(ECO),$(ECO_SOURCES)/applied)
 	$(RUN_BENCH) --rtl-dir rtl --expect-fail --build $(CHECKS)/bench/released --report $(CHECKS)/bench/released.rpt
 
 # ----------------------------------------------------------------------------
+# Wide derivative against revision 2
+# ----------------------------------------------------------------------------
+
+# Every bench run on revision 2 and on the wide derivative, with the output
+# ports compared at every clock edge. The lockstep must fail on a copy of
+# the derivative with the halves of a buffer's data input swapped, and so
+# must the new buffer's unit bench. On a netlist scan_out is left out,
+# since chains stitched by location end on other flops.
+LOCKSTEP_DIR     = build/wide/checks/lockstep
+LOCKSTEP_NETLIST ?= build/wide/flow/final.v
+LOCKSTEP         = python3 scripts/lockstep.py --threads $(CHECK_THREADS)
+
+.PHONY: lockstep-sources lockstep test-lockstep lockstep-netlist unit-wide test-unit-wide
+lockstep-sources:
+	@$(MAKE) --no-print-directory ECO=rev2 eco-sources > /dev/null
+	@$(MAKE) --no-print-directory VARIANT=wide eco-sources > /dev/null
+
+lockstep: lockstep-sources
+	$(LOCKSTEP) --candidate-extra tb/lockstep/sce_held_word_probe.sv \
+	  --build $(LOCKSTEP_DIR)/rtl --report $(LOCKSTEP_DIR)/rtl.rpt
+
+test-lockstep: lockstep-sources
+	python3 tests/faults/wide_swapped_halves.py --out $(LOCKSTEP_DIR)/swapped
+	! $(LOCKSTEP) --run +test=workload --candidate $(LOCKSTEP_DIR)/swapped/design.json \
+	  --candidate-models $(LOCKSTEP_DIR)/swapped/tb/models \
+	  --build $(LOCKSTEP_DIR)/swapped/run > $(LOCKSTEP_DIR)/swapped.log
+	@grep -q '^lockstep: FAIL' $(LOCKSTEP_DIR)/swapped.log && grep -q 'first difference on' $(LOCKSTEP_DIR)/swapped.log \
+	  || { tail -n 20 $(LOCKSTEP_DIR)/swapped.log; exit 1; }
+	@echo "test-lockstep: $$(grep -m 1 'first difference on' $(LOCKSTEP_DIR)/swapped.log)"
+
+lockstep-netlist: lockstep-sources
+	$(LOCKSTEP) --candidate-sources $(LOCKSTEP_NETLIST) --no-scan-out --from-ns 20 --timeout 900 \
+	  --build $(LOCKSTEP_DIR)/netlist --report $(LOCKSTEP_DIR)/netlist.rpt
+
+unit-wide: lockstep-sources
+	UNIT_BUILD=$(abspath build)/wide/checks/unit tb/unit/run.sh sce_fold_buffer_wide
+
+test-unit-wide: lockstep-sources
+	python3 tests/faults/wide_swapped_halves.py --out build/wide/checks/unit_swapped
+	verilator --binary --timing -Wno-fatal --x-assign unique --x-initial unique -j 4 \
+	  --top-module sce_fold_buffer_wide_tb -f build/wide/checks/unit_swapped/unit/files.f \
+	  --Mdir build/wide/checks/unit_swapped/obj -o sim > build/wide/checks/unit_swapped/build.log 2>&1
+	! build/wide/checks/unit_swapped/obj/sim +verilator+seed+1 > build/wide/checks/unit_swapped/run.log 2>&1
+	@grep -q '^UNIT FAIL' build/wide/checks/unit_swapped/run.log || { tail -n 5 build/wide/checks/unit_swapped/run.log; exit 1; }
+	@echo "test-unit-wide: $$(grep -m 1 '^UNIT FAIL' build/wide/checks/unit_swapped/run.log)"
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
@@ -431,6 +478,7 @@ release-views: handoff
 # abstract pins, supplies and outline, while its obstructions follow its own
 # layout. The comparison must fail on a pin moved by one track.
 LEF_PINS_REFERENCE = views/$(TOP).lef
+LEF_PINS_KEPT      = wide
 
 .PHONY: check-lef-pins test-lef-pins
 check-lef-pins:
@@ -521,6 +569,7 @@ signoff: synth gds handoff
 	 $(MAKE) --no-print-directory check-reset-x RESET_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	 $(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(FLOW_DIR)/final.def || status=1; \
 	 $(MAKE) --no-print-directory check-views || status=1; \
+	 $(if $(filter $(VARIANT),$(LEF_PINS_KEPT)),$(MAKE) --no-print-directory check-lef-pins || status=1;) \
 	 exit $$status
 
 # ----------------------------------------------------------------------------

@@ -78,6 +78,22 @@ compact_chain() {
 compact_chain > "$log_dir/compact_chain.out" 2>&1 &
 compact_job=$!
 
+# The wide-memory derivative: synthesis, placement, the floorplan check with
+# its own targets and bad cases, the abstract pin comparison's test, the
+# early sign-off checks, revision 2's bench on it, the new buffer's unit
+# bench, and the lockstep run against revision 2 on RTL, each seen failing
+# on a planted fault.
+wide_chain() {
+  step wide_place          make VARIANT=wide synth place
+  step wide_floorplan      make VARIANT=wide check-floorplan check-floorplan-bad test-lef-pins
+  step wide_early          signoff run signoff/moguer_sce_wide.toml --early build/wide/flow/6_detail_place.def
+  step wide_bench          make VARIANT=wide bench
+  step wide_unit           make unit-wide test-unit-wide
+  step wide_lockstep       make lockstep test-lockstep
+}
+wide_chain > "$log_dir/wide_chain.out" 2>&1 &
+wide_job=$!
+
 step cell_list_fails make test-cell-list
 step flow_place      make flow-ci
 step cell_list_place make check-list NETLIST=build/flow/6_detail_place.v
@@ -122,8 +138,19 @@ for name in compact_place compact_floorplan compact_early; do
   fi
 done
 
+wait $wide_job
+cat "$log_dir/wide_chain.out"
+for name in wide_place wide_floorplan wide_early wide_bench wide_unit wide_lockstep; do
+  if grep -q "^PASS  $name " "$log_dir/wide_chain.out"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+done
+
 wait $function_job
-grep -h '^SIGNOFF' build/ci/signoff_function.log build/ci/signoff_early.log build/ci/grade_early.log build/ci/compact_early.log 2>/dev/null
+grep -h '^SIGNOFF' build/ci/signoff_function.log build/ci/signoff_early.log build/ci/grade_early.log build/ci/compact_early.log build/ci/wide_early.log 2>/dev/null
 
 # The background step counted in its own shell, so count it from its log.
 if grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' build/ci/signoff_function.log; then
