@@ -306,7 +306,9 @@ CHECK_THREADS := 4
 SIMULATOR     := tools/simulate.sh
 KIT_MODELS    := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
                  $(PLATFORM_DIR)/verilog/stdcell/empty.v
-MACRO_MODELS  := $(foreach macro,$(MACROS),tb/models/$(macro).sv)
+# A revision's or derivative's checks read the macro models of its own
+# sources, where the patched models carry the read probe that the new ones use
+MACRO_MODELS  := $(foreach macro,$(MACROS),$(if $(SOURCE_REVISION),$(ECO_SOURCES)/tb/models,tb/models)/$(macro).sv)
 SIM_ARGUMENTS  = --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS) \
                  --simulator $(SIMULATOR) --threads $(CHECK_THREADS)
 
@@ -321,11 +323,11 @@ CHECK_RESET    = python3 scripts/check_reset_x.py --bench tb/checks/reset_x_tb.s
 
 .PHONY: check-scan-shift test-scan-shift check-reset-x test-reset-x
 
-check-scan-shift:
+check-scan-shift: $(if $(SOURCE_REVISION),$(ECO_SOURCES)/applied)
 	$(CHECK_SCAN) --netlist $(SCAN_NETLIST) --build $(CHECKS)/scan_shift/$(SCAN_NAME) \
 	  --report $(CHECKS)/scan_shift/$(SCAN_NAME).rpt
 
-check-reset-x:
+check-reset-x: $(if $(SOURCE_REVISION),$(ECO_SOURCES)/applied)
 	$(CHECK_RESET) --design $(DESIGN) --build $(CHECKS)/reset_x/rtl --report $(CHECKS)/reset_x/rtl.rpt
 	$(CHECK_RESET) --netlist $(RESET_NETLIST) --build $(CHECKS)/reset_x/$(RESET_NAME) \
 	  --report $(CHECKS)/reset_x/$(RESET_NAME).rpt
