@@ -326,3 +326,14 @@ only its outline, pin positions and abstract differ. The ID therefore
 does not tell the two layouts apart. The Moguer-SCE specification,
 section 8, gives its pin plan, and the Moguer-SCE integration datasheet
 its abstract.
+
+The wide-memory derivative (release 1.5) is revision 2 with each fold
+buffer on four 256x256 macros instead of eight 256x128 macros, laid out
+anew in the block's outline. Its ports, pin positions, supply pins,
+registers and behaviour, ID 0x5CE00402 included, are revision 2's, and
+every port behaves as revision 2's in every cycle. The ID does not tell
+it apart from revision 2 or the compact derivative. Its scan chains hold
+1,298 or 1,299 flops each, against 1,266 or 1,267 in revision 2, so a
+chip test that shifts the chains must count the longer chains. The
+Moguer-SCE specification, section 9, gives its organization, and the
+Moguer-SCE integration datasheet its views and figures.
