@@ -612,6 +612,15 @@ compact-compare:
 	  $(call eco_column,Compact at 943 ps,$(TOP)_compact,build/compact,11_finish) \
 	  --command "make compact-compare (scripts/eco_compare.py)" --out runs/compact_compare.rst
 
+# After revision 2's and the wide derivative's sign-off runs and hand-off
+# views: their main figures side by side, runs/wide_compare.rst.
+.PHONY: wide-compare
+wide-compare:
+	python3 scripts/eco_compare.py --memories \
+	  $(call eco_column,Revision 2 at 943 ps,$(TOP)_rev2,build/rev2,14_eco_finish) \
+	  $(call eco_column,Wide at 943 ps,$(TOP)_wide,build/wide,11_finish) \
+	  --command "make wide-compare (scripts/eco_compare.py)" --out runs/wide_compare.rst
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------

@@ -48,6 +48,19 @@ def list_reports(lists_dir, build):
     return shares, outside
 
 
+def macro_count(lists_dir, build):
+    prefix = build.replace("/", "_") + "_"
+    path = os.path.join(lists_dir, prefix + "synth_moguer_sce.synth.v.rpt")
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Missing(str(error))
+    match = re.search(r"^macros\s+(\d+)", text, re.M)
+    if not match:
+        raise Missing(f"{path} has no macro count")
+    return int(match.group(1))
+
+
 def stage_figure(path, name):
     try:
         text = open(path).read()
@@ -65,6 +78,8 @@ def main():
                         metavar=("NAME", "REPORT", "LISTS", "BUILD", "FIGURES"),
                         help="heading, report.json, list report folder, build folder, last stage's figures")
     parser.add_argument("--outline", action="store_true", help="add the die and core areas, for layouts of different outlines")
+    parser.add_argument("--memories", action="store_true",
+                        help="add the macro count and area and the slice cycles, for layouts of different memories")
     parser.add_argument("--command", required=True, help="the command that wrote the table, for its header")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -111,6 +126,9 @@ def main():
         rows.append(["SLVT share, highest (%)"] + [f"{max(shares.values()):.2f}" for shares, _ in lists])
         rows.append(["Cells outside the list"] + [str(outside) for _, outside in lists])
         rows.append(["Cells, synthesized"] + each("synth_cells", 1, 0))
+        if args.memories:
+            rows.append(["Macros"] + [str(macro_count(column[2], column[3])) for column in args.column])
+            rows.append(["Macro area (um2)"] + each("macro_area_um2", 1, 1))
         rows.append(["Cells, placed"] + each("placed_cells", 1, 0))
         rows.append(["Utilization (%)"] + each("utilisation_pct"))
         rows.append(["Clock buffers"] + [stage_figure(column[4], "count_clock_buffers") for column in args.column])
@@ -123,6 +141,8 @@ def main():
         rows.append(["Workload energy (nJ)"] + each("workload_energy_nj", 1, 0))
         rows.append(["Static IR drop, worst rail (%)"] + each("ir_drop_pct", 1, 2))
         rows.append(["Evaluation latency (bench)"] + each("bench_max_eval_latency", 1, 0))
+        if args.memories:
+            rows.append(["Slice cycles (bench)"] + each("bench_slice_cycles", 1, 0))
         for name in FROZEN:
             values = []
             for report in reports:
