@@ -155,7 +155,8 @@ W2   Low      Without the select, round 12's lone even write would store    The 
               the bus in the odd half and leave round 11's held word in     last word when it is even                                    write read back from the even half)
               the even half
 W3   Low      The saving is not eight macros' whole power: data-pin power   Section 9.5 gives the saving as a range                      Comparison table's power parts
-              stays
+              stays                                                                                                                      (47.0 mW saved in the macros, more
+                                                                                                                                         than the range: pin power fell too)
 W4   Low      A lockstep compare on netlists fails on scan_out, because     The lockstep run compares the functional outputs, and leaves The lockstep run
               chains stitched by location end on other flops                scan_out out on netlists
 W5   Medium   The requirements fix two buffers of eight 256x128 macros and  None: the derivative is asked for with limits of its own     The derivative's sign-off on its own

@@ -735,3 +735,85 @@ The derivative's clock tree is 29 ps longer at SS. Hold at FF keeps the
 power, 0.87 mW more than revision 2, flows through 13.6 % less core and
 two fewer supply pins of each rail, and the worst drop is still at the
 prefix table.
+
+10 Wide-memory derivative
+=========================
+
+10.1 What the derivative is
+---------------------------
+
+The wide-memory derivative, released as 1.5, is revision 2 (section 8)
+with each fold buffer on four fakeram7_256x256 macros instead of eight
+fakeram_256x128, laid out anew from its RTL in the block's outline. Its
+function, registers and ID (0x5CE00402), port budgets, clocks, modes,
+scan ports and cycle counts are revision 2's, and every port behaves as
+revision 2's in every cycle. Its timing views and its abstract's
+obstructions are its own, in views/wide. The figures of this section
+come from run rel-1.5w, the derivative's release run (``make
+VARIANT=wide signoff RECORD=1`` on a clean checkout); "sign-off" is the
+sign-off command's report and "views" the hand-off views of that run.
+
+10.2 What differs for the chip
+------------------------------
+
+Nothing differs at the pins. The derivative takes the block's place in
+the strip, and its abstract's outline, signal pins and M9 supply pins
+equal release 1.1's, which the abstract pin comparison of the release
+run checks (496 pins, the two supplies included). Sections 1, 3.1 and 4.1
+hold unchanged. The abstract's obstructions follow the derivative's own
+layout and still cover M1 to M8 over the whole outline, with M9 open over
+every supply strap, as the view check holds.
+
+The table gives what does differ.
+
+============================ ============================ ============================ ===============
+Figure                       Revision 2, 943 ps           Wide-memory derivative       Run
+============================ ============================ ============================ ===============
+Macros                       23: 21 fakeram_256x128,      15: 8 fakeram7_256x256,      rel-1.5w
+                             fakeram7_256x32,             5 fakeram_256x128,
+                             fakeram7_64x256              fakeram7_256x32,
+                                                          fakeram7_64x256
+Macro area                   31,401.3 um²                 31,273.6 um²                 rel-1.5w sign-off
+Scan chain lengths           1,266 or 1,267 flops         1,298 or 1,299 flops         rel-1.5w scan check
+Clock latency at SS          432 ps                       381 ps                       rel-1.5w sign-off
+============================ ============================ ============================ ===============
+
+The chains grow by the two 128-bit holding registers of the fold
+buffers, so chip test shifts 32 more cycles a chain. The clock's mean
+latency falls by 51 ps at SS, and a chip tree balanced to release 1.1's
+views must be balanced again to the derivative's.
+
+10.3 Timing, power and IR drop
+------------------------------
+
+Timing is the sign-off command's, at the corner named, on the same port
+budgets as section 3.1. The table sets the derivative beside revision 2
+at 943 ps (rel-1.3, section 8.4).
+
+=========================== ================ ================ ==================
+Figure                      Revision 2, 943  Wide             Run (wide)
+                            (rel-1.3)
+=========================== ================ ================ ==================
+Setup, func SS              +66.9 ps         +56.2 ps         rel-1.5w sign-off
+Setup, func TT, FF          +175.1,          +171.8,          rel-1.5w sign-off
+                            +229.6 ps        +226.5 ps
+Setup, shift SS             +4.71 ns         +4.30 ns         rel-1.5w sign-off
+Hold, func SS, TT           +32.9, +24.8 ps  +39.4, +25.1 ps  rel-1.5w sign-off
+Hold at FF                  +16.1 ps         +16.1 ps         rel-1.5w sign-off
+Port-register skew, clk, SS 23.6 ps          14.9 ps          rel-1.5w sign-off
+Clock slew at TT            37.5 ps          36.2 ps          rel-1.5w sign-off
+Power, workload at TT       167.97 mW        121.08 mW        rel-1.5w sign-off
+  of which macros           136.17 mW        89.16 mW         rel-1.5w sign-off
+Static IR drop, VDD, VSS    1.23, 0.97 %     1.23, 0.89 %     rel-1.5w sign-off
+=========================== ================ ================ ==================
+
+The workload draws 46.9 mW (28 %) less, all of it in the macros (136.17
+mW in revision 2's release run, 89.16 mW here). The macros' power is an
+estimate from their typical-only views, which give fakeram7_256x256 the
+clock energy a cycle and the leakage of fakeram_256x128, so the saving
+rests on those views. Eight fewer macros save about 24 mW of clock and
+leakage. The rest is pin power, which the views charge on every
+transition at a macro's data, address and control pins: the write bus
+and the addresses now reach four macros a buffer instead of eight. Hold at FF keeps 16.1 ps, so section 3.2
+holds unchanged. The worst drop of each rail is still at the prefix
+table.

@@ -809,8 +809,12 @@ Ports                         Section 7.1, unchanged with the pin plan
   eight fewer macros save about 24 mW on the workload at 943 ps. The
   data pins' internal power does not go with them, since the wide macros
   take the same bits, so the saving is expected between about 24 mW and
-  at most about 41 mW. The comparison table of the records gives the
-  measured macro, clock and leakage parts.
+  at most about 41 mW. The sign-off run measured 47.0 mW less in the
+  macros (136.17 against 89.16 mW), more than the upper estimate,
+  because the views also charge every transition at a macro's data,
+  address and control pins, and the write bus and the addresses now
+  reach four macros a buffer instead of eight (Moguer-SCE runs, run
+  wd-01).
 * Static IR drop (estimate): the same grid carries less power, and the
   saving lies in the buffers' parts of the row, so each rail's drop is
   expected no higher than revision 2's 1.23% and 0.97%. The worst drop
