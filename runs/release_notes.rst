@@ -435,3 +435,66 @@ utilization, wire length, setup and hold by corner and mode, clock skew
 and latency, port skew, power, IR drop and SLVT share), was written by
 its script from the two release runs' reports and the release
 checkout's list reports and finish figures, and is committed in runs/.
+
+6 Release 1.5
+=============
+
+Release 1.5 adds the wide-memory derivative, revision 2 with each fold
+buffer on four fakeram7_256x256 macros instead of eight fakeram_256x128,
+so that the block holds 15 macros instead of 23, laid out anew in the
+block's outline with the block's pin plan and grid and closed at 943 ps
+with every limit of the block (Moguer-SCE specification, section 9).
+``make VARIANT=wide`` builds it in build/wide from revision 2's patched
+sources and its own modules in variant/wide, with the settings of
+flow/variant_wide.mk; signoff/moguer_sce_wide.toml signs it off, and its
+views are committed in views/wide. Run wd-01 closed it. The released
+RTL and bench and revision 2's patches are unchanged, and the five
+earlier configurations rebuild their final DEFs bit for bit.
+
+The release run rel-1.5w, ``make VARIANT=wide signoff RECORD=1``, ran
+on a clean checkout of commit 758e8e1, from which the release commit
+differs only in files that neither the build nor the sign-off reads
+(runs/, documents, the comparison script and its make target). It
+rebuilt wd-01's final DEF bit for bit (80a6e3853362...) and its views,
+and ended in "SIGNOFF PASS moguer_sce_wide: 30 passed; not applicable:
+frozen, antenna, levels, record", with every own check passing: the list
+check on all five netlists (0 outside the list, SLVT 2.88 to 5.66%),
+scan shift through 8 chains of 1,298 or 1,299 flops on the final
+netlist, reset X on the RTL and the final netlist, the floorplan check
+with the derivative's targets, the view check (35 of 35 items) and the
+abstract pin comparison with release 1.1's LEF (496 pins, the two
+supplies included, and the outline).
+
+The table gives the derivative's figures from rel-1.5w beside revision 2
+at 943 ps from its release runs.
+
+============================== =========================== ===========================
+Figure                         Revision 2 at 943 ps        Wide
+                               (rel-1.3)                   (rel-1.5w)
+============================== =========================== ===========================
+Die                            625.05 x 125.01 um          625.05 x 125.01 um
+Macros                         23                          15
+Setup, func SS, TT, FF         +66.9, +175.1, +229.6 ps    +56.2, +171.8, +226.5 ps
+Setup, shift SS                +4.71 ns                    +4.30 ns
+Hold, func SS, TT, FF          +32.9, +24.8, +16.1 ps      +39.4, +25.1, +16.1 ps
+Port-register skew, clk, SS    23.6 ps                     14.9 ps
+Clock skew, latency at SS      41.3 ps, 432 ps             26.6 ps, 381 ps
+Clock slew at TT               37.5 ps                     36.2 ps
+Power, workload at TT          167.97 mW                   121.08 mW
+  of it in the macros          136.17 mW                   89.16 mW
+Static IR drop, VDD, VSS       1.23, 0.97 %                1.23, 0.89 %
+SLVT share                     3.75 to 4.59 %              2.88 to 5.66 %
+Cells outside the list         0 on all four netlists      0 on all five netlists
+Instances                      50,283 synthesized,         52,513 synthesized,
+                               63,277 placed               63,043 placed
+Utilization                    54.5 %                      54.4 %
+Wire length                    940,100 um                  949,539 um
+Evaluation latency             20                          20
+Slice cycles                   64,834 at 4 multipliers     64,834 at 4 multipliers
+============================== =========================== ===========================
+
+Revision 2's bench passes unchanged on the derivative, and the lockstep
+run found every output port equal to revision 2's at every clock edge in
+all twelve bench runs on RTL, and in the workload, core_reset, apb_reset
+and stalls runs on the final netlist with scan_out left out. The mutant
+survivors are revision 2's four.

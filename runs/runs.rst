@@ -35,7 +35,12 @@ compact derivative (``make VARIANT=compact``), laid out anew from revision
 and cp-01's the detailed route's. rel-1.4c, the compact's release run,
 rebuilt cp-03 bit for bit from a clean checkout, and its figures are the
 sign-off command's; ``signoff run --release`` then passed on all five
-configurations at the release commit 1c414aa. A record of each run with
+configurations at the release commit 1c414aa. wd-01 is the wide-memory
+derivative (``make VARIANT=wide``), revision 2 on four 256x256 macros a
+fold buffer in the block's outline; its figures are the flow's finish
+report. rel-1.5w, the wide derivative's release run, rebuilt wd-01 bit
+for bit from a clean checkout, and its figures are the sign-off
+command's. A record of each run with
 its cause and fix is in the file named in the last column. The last row
 is the release notes, which give each release with its commit, sign-off
 runs and main figures.
@@ -65,5 +70,7 @@ cp-01    routed, cmp.  +46.2 0   +14.9 0        0   --    --         compact_01.
 cp-02    GDS, compact  +55.9 0   +16.1 0        0   63445 40,900     compact_01.rst
 cp-03    GDS, compact  +51.1 0   +16.1 0        0   62181 40,838     compact_01.rst
 rel-1.4c release, cmp. +54.3 0   +16.1 0        0   62181 40,838     release_notes.rst
-releases 1.0 to 1.3    --    --  --    --       --  --    --         release_notes.rst
+wd-01    GDS, wide     +55.0 0   +16.0 0        0   63043 40,770     wide_01.rst
+rel-1.5w release, wide +56.2 0   +16.1 0        0   63043 40,770     release_notes.rst
+releases 1.0 to 1.5    --    --  --    --       --  --    --         release_notes.rst
 ======== ============= ===== === ===== ======== === ===== ========== ========================

@@ -84,3 +84,20 @@ moguer_sce_rev2,slice_cycles_at_four_multipliers,64834
 moguer_sce_rev2,synth_cells,50283
 moguer_sce_rev2,timed_endpoints,57311
 moguer_sce_rev2,wire_length_um,940100
+moguer_sce_wide,bench_eval_latency,20
+moguer_sce_wide,bench_multipliers,4
+moguer_sce_wide,bench_slice_cycles,64834
+moguer_sce_wide,cell_area_um2,9262.28
+moguer_sce_wide,core_area_um2,74915.9
+moguer_sce_wide,die_area_um2,78137.5
+moguer_sce_wide,excepted_endpoints,393
+moguer_sce_wide,exceptions,14
+moguer_sce_wide,hold_slack_ns,0.016052
+moguer_sce_wide,max_delays_ns,15.943
+moguer_sce_wide,period_ns,0.943
+moguer_sce_wide,power_mw,121.077
+moguer_sce_wide,setup_slack_ns,0.056161
+moguer_sce_wide,slice_cycles_at_four_multipliers,64834
+moguer_sce_wide,synth_cells,52498
+moguer_sce_wide,timed_endpoints,58465
+moguer_sce_wide,wire_length_um,949539
