@@ -39,9 +39,15 @@ signoff_step() {
 step signoff_function signoff_step --only lock,design,bench,coverage,mutants &
 function_job=$!
 
+# The unit benches build in Verilator beside the layout's first steps.
+unit_chain() {
+  step unit_benches  tb/unit/run.sh
+}
+unit_chain > "$log_dir/unit_chain.out" 2>&1 &
+unit_job=$!
+
 step model_self_test python3 model/sce_model.py --self-test
 step model_cases     python3 model/sce_model.py --check tests/cases
-step unit_benches    tb/unit/run.sh
 step views_synth     make views synth
 
 # The 1.2 GHz grade runs beside the default's layout steps, once the cell
@@ -137,6 +143,15 @@ for name in compact_place compact_floorplan compact_early; do
     failures="$failures $name"
   fi
 done
+
+wait $unit_job
+cat "$log_dir/unit_chain.out"
+if grep -q "^PASS  unit_benches " "$log_dir/unit_chain.out"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  failures="$failures unit_benches"
+fi
 
 wait $wide_job
 cat "$log_dir/wide_chain.out"
