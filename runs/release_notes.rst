@@ -498,3 +498,12 @@ run found every output port equal to revision 2's at every clock edge in
 all twelve bench runs on RTL, and in the workload, core_reset, apb_reset
 and stalls runs on the final netlist with scan_out left out. The mutant
 survivors are revision 2's four.
+
+The table of ``make wide-compare``, runs/wide_compare.rst, sets the
+derivative beside revision 2 at 943 ps with every figure by corner and
+mode, the macro count and area, clock buffers, vias, the power parts and
+the workload energy. It was written by its script from the release
+checkout's sign-off reports of moguer_sce_rev2 and moguer_sce_wide
+(their ``signoff run --release`` runs), list reports and finish figures.
+Its port-register skew is the largest of every mode and corner: 17.5 ps
+for the derivative, in scan shift at SS, against 14.9 ps in func at SS.

@@ -168,6 +168,15 @@ bench with 39,344 errors (``make test-unit-wide``). The unit bench
 itself passed: 29,882 reads checked over 62,925 cycles, lone even writes
 and resets with a held word included.
 
+On netlists the lockstep leaves scan_out out (W4) and compares from
+20 ns, before which the netlist's outputs are X until the reset
+synchronizer has acted. The synthesized netlist (SHA-256 aa77bd7044dd...,
+the one that the release run rebuilt) passed all twelve runs in 192 s.
+The final netlist, with its fill and decap cells, takes 7 to 25 minutes
+a run in the simulator, so four runs were compared: workload, core_reset,
+apb_reset and stalls, each "lockstep: PASS, 1 runs equal at every edge
+without scan_out from 20 ns".
+
 Not covered: the locked bench resets the core in round 1 and while
 round 2's g(0) waits under back-pressure, so a core reset during a fold
 pass of rounds 2 to 12 with a word held rests on the unit bench and on
