@@ -46,6 +46,17 @@ unit_chain() {
 unit_chain > "$log_dir/unit_chain.out" 2>&1 &
 unit_job=$!
 
+# The wide-memory derivative's function needs no layout: revision 2's bench
+# on it, the new buffer's unit bench, and the lockstep run against revision
+# 2 on RTL, the last two also on a planted fault.
+wide_rtl_chain() {
+  step wide_bench          make VARIANT=wide bench
+  step wide_unit           make unit-wide test-unit-wide
+  step wide_lockstep       make lockstep test-lockstep
+}
+wide_rtl_chain > "$log_dir/wide_rtl_chain.out" 2>&1 &
+wide_rtl_job=$!
+
 step model_self_test python3 model/sce_model.py --self-test
 step model_cases     python3 model/sce_model.py --check tests/cases
 step views_synth     make views synth
@@ -84,18 +95,13 @@ compact_chain() {
 compact_chain > "$log_dir/compact_chain.out" 2>&1 &
 compact_job=$!
 
-# The wide-memory derivative: synthesis, placement, the floorplan check with
-# its own targets and bad cases, the abstract pin comparison's test, the
-# early sign-off checks, revision 2's bench on it, the new buffer's unit
-# bench, and the lockstep run against revision 2 on RTL, each seen failing
-# on a planted fault.
+# The wide-memory derivative's layout: synthesis, placement, the floorplan
+# check with its own targets and bad cases, the abstract pin comparison's
+# test and the early sign-off checks.
 wide_chain() {
   step wide_place          make VARIANT=wide synth place
   step wide_floorplan      make VARIANT=wide check-floorplan check-floorplan-bad test-lef-pins
   step wide_early          signoff run signoff/moguer_sce_wide.toml --early build/wide/flow/6_detail_place.def
-  step wide_bench          make VARIANT=wide bench
-  step wide_unit           make unit-wide test-unit-wide
-  step wide_lockstep       make lockstep test-lockstep
 }
 wide_chain > "$log_dir/wide_chain.out" 2>&1 &
 wide_job=$!
@@ -153,10 +159,10 @@ else
   failures="$failures unit_benches"
 fi
 
-wait $wide_job
-cat "$log_dir/wide_chain.out"
+wait $wide_job $wide_rtl_job
+cat "$log_dir/wide_chain.out" "$log_dir/wide_rtl_chain.out"
 for name in wide_place wide_floorplan wide_early wide_bench wide_unit wide_lockstep; do
-  if grep -q "^PASS  $name " "$log_dir/wide_chain.out"; then
+  if grep -q "^PASS  $name " "$log_dir/wide_chain.out" "$log_dir/wide_rtl_chain.out"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
