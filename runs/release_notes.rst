@@ -507,3 +507,35 @@ checkout's sign-off reports of moguer_sce_rev2 and moguer_sce_wide
 (their ``signoff run --release`` runs), list reports and finish figures.
 Its port-register skew is the largest of every mode and corner: 17.5 ps
 for the derivative, in scan shift at SS, against 14.9 ps in func at SS.
+
+The same checkout had rebuilt the five earlier configurations with
+``make synth gds handoff`` under each one's GRADE, ECO or VARIANT, the
+targets that each sign-off reads, revision 2's patched sources and
+reference synthesis included. Each final DEF equalled its release's:
+43e70cec20b7... (make), a76e490a05f4... (ECO=rev2), 1cde527cea92...
+(GRADE=1g2), ecee7ef2359f... (GRADE=1g2 ECO=rev2) and 5d08dcf0f7fe...
+(VARIANT=compact). Trial build folders had been removed before, and the
+disk kept over 60 GB free. The checkout was then brought to the release
+commit d45f6fb, which adds the derivative's rows of runs/signoff.csv and
+the documents, for ``signoff run --release`` on each of the six
+configurations, one after the other. The table gives each verdict.
+
+=========================== ============================================================
+Configuration (NAME)        Verdict of ``signoff run signoff/NAME.toml --release``
+=========================== ============================================================
+moguer_sce_wide             SIGNOFF PASS moguer_sce_wide: 31 passed; not applicable:
+                            frozen, antenna, levels
+moguer_sce_rev2             SIGNOFF PASS moguer_sce_rev2: 32 passed; not applicable:
+                            antenna, levels
+moguer_sce_compact          SIGNOFF PASS moguer_sce_compact: 31 passed; not applicable:
+                            frozen, antenna, levels
+moguer_sce_1g2_rev2         SIGNOFF PASS moguer_sce_1g2_rev2: 32 passed; not applicable:
+                            antenna, levels
+moguer_sce                  SIGNOFF PASS moguer_sce: 31 passed; not applicable: frozen,
+                            antenna, levels
+moguer_sce_1g2              SIGNOFF PASS moguer_sce_1g2: 31 passed; not applicable: frozen,
+                            antenna, levels
+=========================== ============================================================
+
+The derivative's release run compared its record, 19 of 19 figures within
+2 % of runs/signoff.csv.
