@@ -154,9 +154,11 @@ W1   Medium   Channels sized at 20 and 12 um would run 114% and 143% of     Chan
 W2   Low      Without the select, round 12's lone even write would store    The low half of the data input takes the bus for the pass's  The buffer's unit bench (lone even
               the bus in the odd half and leave round 11's held word in     last word when it is even                                    write read back from the even half)
               the even half
-W3   Low      The saving is not eight macros' whole power: data-pin power   Section 9.5 gives the saving as a range                      Comparison table's power parts
-              stays                                                                                                                      (47.0 mW saved in the macros, more
-                                                                                                                                         than the range: pin power fell too)
+W3   Low      The saving is not eight macros' whole power: data-pin power   Section 9.5 gives the saving as a range, and the measured    Comparison table's power parts
+              stays                                                         saving's parts (finding F1, section 6)                       (47.0 mW saved in the macros: 24.0
+                                                                                                                                         flat 3 mW a macro, 22.0 clock
+                                                                                                                                         energy, 1.0 leakage, almost no pin
+                                                                                                                                         power)
 W4   Low      A lockstep compare on netlists fails on scan_out, because     The lockstep run compares the functional outputs, and leaves The lockstep run
               chains stitched by location end on other flops                scan_out out on netlists
 W5   Medium   The requirements fix two buffers of eight 256x128 macros and  None: the derivative is asked for with limits of its own     The derivative's sign-off on its own
@@ -179,4 +181,43 @@ W11  Low      The interface did not name the derivative, and each scan      The 
 W12  Low      The cell estimate left out the load enables and the hold      Section 9.5 counts them                                      Cell counts of the comparison table
               buffers on the holding registers' short paths
 W13  Low      The IR estimate scaled a local peak drop by total power       Section 9.5 claims only a drop no higher than revision 2's   The derivative's sign-off (ir)
+==== ======== ============================================================= ============================================================ ======================================
+
+6 Review of the low-power derivative's plan
+===========================================
+
+The low-power derivative's plan (Moguer-SCE specification, section 10)
+was reviewed before its RTL and layout, first by its own authors (L1 to
+L4), then by a reviewer who had no part in it, against the requirements,
+the specification and the interface (L5 onwards). The table gives each
+fault with its fix, now in the specification, or the reason for none,
+and the test or run that covers it. The runs are recorded in Moguer-SCE
+runs (runs lp-01 onwards).
+
+==== ======== ============================================================= ============================================================ ======================================
+Id   Severity Failing case                                                  Fix                                                          Covered by
+==== ======== ============================================================= ============================================================ ======================================
+L1   High     An ICGx1 in place of the macro clock buffer gives about 220   The gate has a wrapper of its own with ICGx8DC_ASAP7_75t_L,  Sign-off's slew, setup and hold
+              ps of slew at the macro clock pin at TT and 364 ps at SS      49.6 ps of slew at SS and 38.6 ps of delay at 31 fF          items, and the project's clock slew
+              with the pin's 25 fF alone (272 and 441 ps at 31 fF; limit    (section 10.2)                                               check at every gate and macro clock
+              60 ps, the macro view's largest transition 227 ps) and about                                                               pin on the first routed layout
+              130 ps more clock delay at SS, so the worst SRAM read path
+              (+129 ps in release 1.1) falls to about −5 ps and hold at
+              every macro input loses about 48 ps at FF
+L2   Low      The first power split double-counted: clock energy plus the   Section 10.1 splits the 136.17 mW of the macros into the     Comparison table's power parts
+              views' leakage exceeded the views' total, the fold-buffer     flat 69.0, clock 63.94, leakage 2.96 and pins 0.26 mW, with
+              macros were taken on the core clock, and the store was given  the datapath clock's 64,894 edges and measured accesses
+              too few accesses
+L3   Low      The 110 mW goal is not in a locked file                       None: it is this change's own target, kept in its            Sign-off's goal item and the
+                                                                            configuration as revision 2's [frozen] table is, while every README's row
+                                                                            limit comes from the locked block limits
+L4   Low      With the gate in the wrapper, the clock tree stage took the   Gates are placed and fixed beside their pins at the          Floorplan check (clock_gates) with a
+              macro's clock pin off the gate's output net and stopped on    floorplan stage, found by query; the gates' CLK pins come    bad case of a gate moved from its
+              "no leaf", and a gate placed only at the clock tree stage     off before the trees are built and each is hooked onto the   pin, and the clock tree stage's log
+              would fail a floorplan check run on the placed design         net that feeds its nearest leaf afterwards, with no buffer   of each gate's feed
+F1   Low      Release 1.5's records explained the wide derivative's 46.9    Section 9.5, the integration datasheet's section 10, the     Comparison table of release 1.5
+              mW saving as clock, leakage and pin power. It is 24.0 mW of   README and row W3 give the parts, and say that half the      (make wide-compare) and the
+              the flat 3 mW a macro for eight fewer macros, 22.0 mW of      saving follows from the flat 3 mW a macro                    wide derivative's power report
+              view clock energy and 1.0 mW of view leakage, with almost no
+              pin power
 ==== ======== ============================================================= ============================================================ ======================================

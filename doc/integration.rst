@@ -811,9 +811,11 @@ The workload draws 46.9 mW (28 %) less, all of it in the macros (136.17
 mW in revision 2's release run, 89.16 mW here). The macros' power is an
 estimate from their typical-only views, which give fakeram7_256x256 the
 clock energy a cycle and the leakage of fakeram_256x128, so the saving
-rests on those views. Eight fewer macros save about 24 mW of clock and
-leakage. The rest is pin power, which the views charge on every
-transition at a macro's data, address and control pins: the write bus
-and the addresses now reach four macros a buffer instead of eight. Hold at FF keeps 16.1 ps, so section 3.2
+rests on those views. Of the 47.0 mW that the macros save, 24.0 mW is
+the specification's flat 3 mW for each of eight fewer macros, 22.0 mW
+the views' clock energy and 1.0 mW their leakage, with almost no change
+in pin power. Half the saving thus follows from the flat 3 mW a macro,
+which gives the 256x256 macro the power of the 256x128; a compiled
+256x256 macro would draw more than that. Hold at FF keeps 16.1 ps, so section 3.2
 holds unchanged. The worst drop of each rail is still at the prefix
 table.

@@ -810,11 +810,13 @@ Ports                         Section 7.1, unchanged with the pin plan
   data pins' internal power does not go with them, since the wide macros
   take the same bits, so the saving is expected between about 24 mW and
   at most about 41 mW. The sign-off run measured 47.0 mW less in the
-  macros (136.17 against 89.16 mW), more than the upper estimate,
-  because the views also charge every transition at a macro's data,
-  address and control pins, and the write bus and the addresses now
-  reach four macros a buffer instead of eight (Moguer-SCE runs, run
-  wd-01).
+  macros (136.17 against 89.16 mW, run wd-01 in Moguer-SCE runs). Of it,
+  24.0 mW is the specification's flat 3 mW for each of eight fewer
+  macros, 22.0 mW the views' clock energy and 1.0 mW their leakage, with
+  almost no change in pin power. Half the saving thus follows from the
+  flat 3 mW a macro, which gives the 256x256 macro the power of the
+  256x128. The estimate above left the flat figure out, and the
+  measured saving lies above it for that reason alone.
 * Static IR drop (estimate): the same grid carries less power, and the
   saving lies in the buffers' parts of the row, so each rail's drop is
   expected no higher than revision 2's 1.23% and 0.97%. The worst drop
@@ -824,5 +826,214 @@ Ports                         Section 7.1, unchanged with the pin plan
   the cell area, with hold buffers on the short paths from the holding
   registers to the macros' data pins. The address and enable logic of
   four fewer macros a buffer goes.
+* Latency 20 cycles and 64,834 cycles a slice on the workload, as in
+  revision 2, since no read or write cycle moves.
+
+10 Low-power derivative
+=======================
+
+The low-power derivative carries revision 2's function, registers, ID
+(0x5CE00402), schedule and cycle counts with a clock gate in front of
+every SRAM macro, so that a macro is clocked only in its access cycles.
+It takes the block's place in the strip: the block's outline (die
+625.05 x 125.01 um), the pin plan and macro row of section 6 and the
+block's M9 supply pins, so that its abstract's pins equal release 1.1's.
+Every functional port behaves as revision 2's in every cycle. It is built
+with make VARIANT=lowpower from revision 2's patched sources and the
+derivative's own modules, laid out anew through every stage, and closed
+at 943 ps at SS with every limit of the block and a goal of its own: at
+most 110 mW on the workload at TT. This section gives what changes.
+
+10.1 Where the power goes
+-------------------------
+
+Revision 2 draws 167.97 mW on the workload at TT (sign-off of release
+1.3). The table splits it by the parts that sign-off's power report
+gives for the final netlist.
+
+============================================ ========= =========================================
+Part                                         mW        Source
+============================================ ========= =========================================
+Macros, assumed for static drop              69.00     The specification's 3 mW for each of 23
+Macros, clock energy in the views            63.94     1.345 pJ on each clock edge, any enable
+Macros, leakage in the views                 2.96      128.9 uW a macro
+Macros, pins                                 0.26      Transitions at data, address and control
+Clock network (standard cells)               6.12
+Sequential cells                             15.10
+Combinational cells                          10.59
+============================================ ========= =========================================
+
+The views charge their clock energy on every rising and every falling
+edge at clk, whatever ce_in is. The 16 fold-buffer macros run behind the
+datapath clock gate in 64,834 of the workload's 67,338 cycles and take
+43.9 mW of it, and the other seven macros run in every cycle and take
+20.0 mW. A macro is accessed in a few per cent of its cycles. The table
+gives the accesses of the bench's workload run on revision 2 (one slice,
+67,378 core clock edges), counted at each macro's own clock edge with its
+chip enable high.
+
+================ ====== ============= ====== ====== ========
+Memory           Macros Edges a macro Reads  Writes Accesses
+================ ====== ============= ====== ====== ========
+Entry store      4      67,378        4,096  1,024  5,120
+Value buffer     8      64,894        10,236 6,143  16,379
+Weight buffer    8      64,894        10,236 6,143  16,379
+Prefix table     1      67,378        207    206    413
+Column-eq table  1      67,378        220    256    476
+Row-eq table     1      67,378        4,316  64     4,380
+All              23     1,509,950     29,311 13,836 43,147
+================ ====== ============= ====== ====== ========
+
+Bank 0 of each fold buffer takes the most (4,347 accesses), and banks 4
+to 7 the fewest (1,280 each). The entry store and the tables are written
+during the loads, before the slice. Clocked only in these cycles, the 23
+macros would take 1.83 mW of clock energy in place of 63.94 mW.
+
+10.2 Macro clock gates
+----------------------
+
+Each SRAM wrapper (sce_sram_256x128, sce_sram_256x32, sce_sram_64x256)
+puts a macro clock gate between its clock input and the macro's clk. The
+gate's enable is the macro's chip enable, whose net still drives ce_in,
+and its test enable is scan_en, as for every clock gate of the block
+(section 5.4). The wrappers take scan_en as a new input, passed down
+from the top through the entry store, the fold buffers, the index
+translator and the weight generator. The fold buffers' macros keep the
+datapath clock gate ahead of their own.
+
+The gate drives the macro's clock pin alone, 25 fF and about 31 fF with
+its wire,
+so it has a wrapper of its own (sce_macro_clock_gate) with a cell sized
+for that pin, in place of the datapath gate's ICGx1. The table gives the
+candidates from the approved list, timed at that load from the SS and TT
+views with a 30 ps clock transition at CLK, against the leaf-sized
+buffer that the block places beside each macro clock pin (section 6).
+
+====================== ======== ======= ======= ============ ==========
+Cell                   Delay SS Slew SS Slew TT ENA setup SS Area (um²)
+====================== ======== ======= ======= ============ ==========
+ICGx1_ASAP7_75t_R      219.8    441.2   271.8   --           0.262
+ICGx5_ASAP7_75t_R      76.3     96.7    60.9    68.9         0.321
+ICGx5_ASAP7_75t_L      59.3     79.3    52.3    52.3         0.321
+ICGx6p67DC_ASAP7_75t_L 41.9     58.3    38.0    87.1         0.700
+ICGx8DC_ASAP7_75t_R    50.3     60.3    37.8    116.6        0.700
+ICGx8DC_ASAP7_75t_L    38.6     49.6    32.4    87.1         0.700
+BUFx4_ASAP7_75t_L      71.7     97.5    64.2    --           0.102
+BUFx6f_ASAP7_75t_L     47.8     65.9    43.6    --           0.146
+BUFx12f_ASAP7_75t_L    35.2     38.7    27.0    --           0.262
+BUFx16f_ASAP7_75t_L    35.4     33.3    23.8    --           0.321
+====================== ======== ======= ======= ============ ==========
+
+Times are in ps at 31 fF: the delay is CLK to GCLK (A to Y) rising with
+a 30 ps clock transition, the slew the worst output transition with a 30
+or 50 ps clock transition, and the setup that of a rising ENA. The values
+are the views' tables, interpolated and checked against the timer.
+
+The gate is ICGx8DC_ASAP7_75t_L. It is one of two cells on the approved
+list whose slew at the macro pin stays within the 60 ps clock slew limit
+at every corner, with 10 ps more margin than ICGx6p67DC. Its delay is
+within 3.4 ps of the BUFx12f and BUFx16f that release 1.1's tree put at
+11 of the 23 macros, and within 10 ps of the BUFx6f at eight more. No RVT or non-DC cell meets
+the slew at SS. It is the LVT flavour, which is also the first fix for
+the enables (section 10.4): its ENA setup is 87.1 ps at SS against 116.6
+ps in RVT. Its costs are 0.70 um², 6.2 fF at its clock pin and 10 nW of
+leakage at TT.
+
+A gated macro sees a rising edge exactly in its access cycles. Its
+rd_out keeps the word of its last read until its next access, and the
+capture registers, unchanged from revision 2, load only in the cycle
+after a read, so they never take a held word. The project's macro models
+drive X on rd_out after a clocked cycle without chip enable. Behind a
+gate that cycle no longer exists, so the X no longer fires. Nothing is
+lost by that: revision 2's capture logic already masks every macro that
+was not read in the cycle before (section 9.1 gives the fold buffers'
+select), so the X never reached a register there either, and the
+lockstep run against revision 2 compares every output port in every
+cycle.
+
+The gate's latch follows ENA or SE while CLK is low. Every chip enable is
+decoded from registers that reset synchronously, so the latch is known
+from the first low phase after the reset's first edge, and no macro sees
+an unknown edge. In scan shift scan_en opens every gate, so the macros
+see every shift edge as in the block, and they stay outside the chains.
+In capture the gates follow the chip enables.
+
+10.3 Clock structure
+--------------------
+
+Each gate takes the place of the buffer beside its macro's clock pin. It
+is placed and fixed beside the pin at the floorplan stage, found by
+query. Before the clock trees are built, the gates' CLK pins come off
+their nets, as the macros' clock pins do in the block. Once the trees
+stand, each gate's CLK is hooked with no buffer onto the net that feeds
+the nearest leaf buffer of its own clock's tree: the core clock's for the
+entry store and the three tables, the datapath clock's for the fold
+buffers. The macro is then clocked with that leaf's registers, one gate
+delay after its feed, as it was one buffer delay after it in the block.
+
+The budgets of section 7.1 are derived again with the gate's delay in
+place of the buffer's. The table gives them at SS with a 943 ps period,
+and the hold need at FF.
+
+============================= =====================================================================
+Path                          Budget
+============================= =====================================================================
+Macro read                    943 − 28 uncertainty − 240 macro access − 30 setup − 20 skew = 625 ps,
+                              unchanged: the macro's clock follows its feed by the gate's 38.6 ps
+                              against 35.2 to 71.7 ps for the block's buffers
+Macro chip enable at the gate 943 − 28 − 87.1 latch setup = 828 ps from the feed's edge, against
+                              943 − 28 − 50 + 38.6 = 904 ps at ce_in: 76 ps less
+Macro address and data        943 − 28 − 50 setup + 38.6 gate = 904 ps, as at the block's buffer
+Macro input hold              About 50 ps at each corner on the macros' M4 pins. The gate's 20.3 ps
+                              at FF lies within the block's buffers' 19.5 to 38.6 ps, so the hold
+                              need is the block's, met by the flow's hold repair
+============================= =====================================================================
+
+10.4 Enable timing
+------------------
+
+The chip enable now also ends at the gate's latch. It is timed at the
+gate's clock pin, one gate delay earlier than the macro's clk, and the
+latch's setup at SS is 57 to 75 ps in the RVT view against the macro's
+50 ps at ce_in. An enable path therefore loses the gate's delay plus up
+to 25 ps of setup against revision 2. The longest are the outer banks'
+read and write enables, decoded from the fold unit's pass and count
+registers, and the entry store's write enable during a load. In release
+1.1's layout their worst slack at ce_in at SS is +159.7 ps (the row-eq
+table's read enable, from the weight generator's fetch flag), then
++161.6 ps (weight buffer bank 4, from the fold unit's pass register) and
++247.7 ps at the entry store, so the gate is expected to leave about
++84 ps on the worst enable.
+
+If they fall short, the fixes are taken in this order: the LVT gate,
+whose setup and delay are shorter (taken from the start for the slew); a
+one-hot macro select decoded one
+cycle earlier at its source and registered, so that each enable leaves a
+flop; and useful skew on the gate's feed, hooking the gate one level
+higher in the tree. A cycle of latency is never added, since every port
+must behave as revision 2's in every cycle.
+
+10.5 Expected figures
+---------------------
+
+* Power (estimate, from the typical views): the macros' clock energy
+  falls from 63.94 mW to about 1.83 mW and the gates take about 0.1 mW,
+  so the workload is expected to draw about 105.5 mW at TT, 37% less
+  than revision 2 and about 4.5 mW inside the goal. The 69 mW
+  assumed for the macros and their 2.96 mW of leakage stay. The
+  standard cells' parts are expected about 0.4 mW under revision 2's:
+  the 23 macro clock buffers (about 0.5 mW) go and 23 gates come, whose
+  clock pins toggle in every cycle but whose outputs switch only in
+  access cycles, and no data path changes.
+* The views' clock energy ignores ce_in, while a compiled SRAM stops its
+  own internal clock while deselected. On real macros the saving is
+  therefore each macro's deselect clock power from its datasheet, which
+  the fakeram views do not give, and may be far smaller than the
+  estimate above.
+* Static IR drop (estimate): the grid carries less power in the row and
+  the same in the band, so each rail's drop is expected no higher than
+  revision 2's 1.23% and 0.97%.
+* Cells: 23 gates in place of 23 clock buffers, and a few hold buffers
+  if the later macro clock needs them. The chip enables gain a load each.
 * Latency 20 cycles and 64,834 cycles a slice on the workload, as in
   revision 2, since no read or write cycle moves.
