@@ -189,7 +189,8 @@ W13  Low      The IR estimate scaled a local peak drop by total power       Sect
 The low-power derivative's plan (Moguer-SCE specification, section 10)
 was reviewed before its RTL and layout, first by its own authors (L1 to
 L4), then by a reviewer who had no part in it, against the requirements,
-the specification and the interface (L5 onwards). The table gives each
+the specification and the interface (L5 to L14). Finding F1 corrects a
+record of release 1.5. The table gives each
 fault with its fix, now in the specification, or the reason for none,
 and the test or run that covers it. The runs are recorded in Moguer-SCE
 runs (runs lp-01 onwards).
@@ -215,6 +216,39 @@ L4   Low      With the gate in the wrapper, the clock tree stage took the   Gate
               macro's clock pin off the gate's output net and stopped on    floorplan stage, found by query; the gates' CLK pins come    bad case of a gate moved from its
               "no leaf", and a gate placed only at the clock tree stage     off before the trees are built and each is hooked onto the   pin, and the clock tree stage's log
               would fail a floorplan check run on the placed design         net that feeds its nearest leaf afterwards, with no buffer   of each gate's feed
+L5   High     The plan's 1.83 mW is a count of revision 2's enables; if the Section 10.1 states that sign-off's power item reads the     Comparison table (clock energy against
+              power run charged the gated macro clocks at the core clock's  final netlist's activity over the whole workload run, the    accesses) and the gated wrapper's unit
+              rate, or a gate stuck open, no figure would show it           gated nets included; the comparison table sets each macro    bench (an edge exactly in access
+                                                                            group's clock energy against its access count                cycles)
+L6   Medium   Section 10.4 gave the latch setup as 57 to 75 ps and the loss Section 10.4 corrected, with the worst enable estimated per  The gate_enables path class at
+              as the gate's delay plus 25 ps, against the table's 87.1 ps;  macro; the derivative has no 1.2 GHz grade                   placement, after the tree and on the
+              the loss is the block's buffer delay at that macro plus 37.1                                                               final layout
+              ps, so the worst enable (weight bank 4, behind a BUFx4) keeps
+              about +53 ps, not +84, and would fail at 833 ps
+L7   Medium   Hooking a gate one level higher clocks it earlier, which      The third fix is a later gate clock, a delay cell ahead of   The gate_enables path class (the fix
+              takes time from the enable instead of giving it               its clock pin, with the read budgets derived again           is needed only if the enables fall
+                                                                                                                                         short)
+L8   Medium   The lockstep run was not defined; the masking argument cited  Section 10.2 cites section 3.4, argues the store and tables, Lockstep run on RTL, the synthesized
+              section 9.1, the wide derivative, and gave none for the entry and defines the lockstep run: both designs simulated apart   and the final netlist; the unit bench
+              store and the tables                                          under every bench run, every output port recorded at both    (read data held between accesses)
+                                                                            clock edges and compared
+L9   Medium   The 60 ps limit stands nowhere in the constraints, the        Section 10.2 names sign-off's clock slew limit and the       Project's clock slew check on the
+              block's BUFx4 would break it at SS, and each gate adds 5.7 to project's check at every corner; section 10.3 states the     final layout (every register, gate and
+              6.8 fF to a feed net after the tree is built                  feed load, which the repair after the tree times             macro clock pin, both modes, three
+                                                                                                                                         corners; fails on a weak driver);
+                                                                                                                                         stage reports' skew
+L10  Medium   The interface did not name the derivative, which reads the    The interface's revisions paragraph names release 1.6 and    Scan shift check (chain lengths) and
+              same ID as revision 2                                         says that the ID, ports, pins, registers and chain lengths   the bench's ID read
+                                                                            are revision 2's
+L11  Medium   The workload behind the goal was not defined, and 67,338 and  Section 10.1 defines the workload run and gives the clock    Sign-off's power item on that run
+              67,378 cycles were both quoted                                edges (67,378), the datapath clock's (64,894) and the
+                                                                            slice's CYCLES (64,834)
+L12  Low      From power-up to the synchronized reset the gates' latches    Section 10.2 states the window; memory content is not valid  Four-state reset check: every gate's
+              follow unknown enables, so the macros may see unknown edges   after reset in any case                                      latch known after reset
+L13  Low      A gate drives only its macro, outside the chains, so scan     Section 10.2 states it; a functional pass over the memories  Not covered in the block (listed open)
+              cannot test its latch or enable                               in chip test covers a stuck gate
+L14  Low      Margin over ICGx6p67DC 8.7 ps, not 10; the clock pin is 5.7   Section 10.2 corrected                                       None needed
+              to 6.8 fF, not 6.2
 F1   Low      Release 1.5's records explained the wide derivative's 46.9    Section 9.5, the integration datasheet's section 10, the     Comparison table of release 1.5
               mW saving as clock, leakage and pin power. It is 24.0 mW of   README and row W3 give the parts, and say that half the      (make wide-compare) and the
               the flat 3 mW a macro for eight fewer macros, 22.0 mW of      saving follows from the flat 3 mW a macro                    wide derivative's power report

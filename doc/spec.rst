@@ -863,11 +863,16 @@ Sequential cells                             15.10
 Combinational cells                          10.59
 ============================================ ========= =========================================
 
+The workload is the locked bench's workload run at 943 ps: the loads,
+then one slice, 67,378 clock edges in all, of which the slice takes
+64,834 cycles by its CYCLES register. Sign-off's power item reads the
+final netlist's activity over that whole run at TT, every net included,
+so the gated macro clocks are counted as they toggle.
+
 The views charge their clock energy on every rising and every falling
 edge at clk, whatever ce_in is. The 16 fold-buffer macros run behind the
-datapath clock gate in 64,834 of the workload's 67,338 cycles and take
-43.9 mW of it, and the other seven macros run in every cycle and take
-20.0 mW. A macro is accessed in a few per cent of its cycles. The table
+datapath clock gate, 64,894 of the run's 67,378 edges, and take 43.9 mW
+of it, and the other seven macros run on every edge and take 20.0 mW. A macro is accessed in a few per cent of its cycles. The table
 gives the accesses of the bench's workload run on revision 2 (one slice,
 67,378 core clock edges), counted at each macro's own clock edge with its
 chip enable high.
@@ -930,14 +935,19 @@ or 50 ps clock transition, and the setup that of a rising ENA. The values
 are the views' tables, interpolated and checked against the timer.
 
 The gate is ICGx8DC_ASAP7_75t_L. It is one of two cells on the approved
-list whose slew at the macro pin stays within the 60 ps clock slew limit
-at every corner, with 10 ps more margin than ICGx6p67DC. Its delay is
+list whose slew at the macro pin stays within 60 ps at every corner, with
+8.7 ps more margin than ICGx6p67DC. The 60 ps is sign-off's clock slew
+limit, which sign-off judges at registers' clock pins at TT; the
+constraints give no clock transition limit, so the project's clock slew
+check holds every register, gate and macro clock pin to it at every
+corner and in both modes. The block's own macro clock buffers are not
+held to it at SS: a BUFx4 gives 97.5 ps there at 31 fF. Its delay is
 within 3.4 ps of the BUFx12f and BUFx16f that release 1.1's tree put at
 11 of the 23 macros, and within 10 ps of the BUFx6f at eight more. No RVT or non-DC cell meets
 the slew at SS. It is the LVT flavour, which is also the first fix for
 the enables (section 10.4): its ENA setup is 87.1 ps at SS against 116.6
-ps in RVT. Its costs are 0.70 um², 6.2 fF at its clock pin and 10 nW of
-leakage at TT.
+ps in RVT. Its costs are 0.70 um², 5.7 to 6.8 fF at its clock pin (SS to
+FF) and 10 nW of leakage at TT.
 
 A gated macro sees a rising edge exactly in its access cycles. Its
 rd_out keeps the word of its last read until its next access, and the
@@ -946,17 +956,26 @@ after a read, so they never take a held word. The project's macro models
 drive X on rd_out after a clocked cycle without chip enable. Behind a
 gate that cycle no longer exists, so the X no longer fires. Nothing is
 lost by that: revision 2's capture logic already masks every macro that
-was not read in the cycle before (section 9.1 gives the fold buffers'
-select), so the X never reached a register there either, and the
-lockstep run against revision 2 compares every output port in every
-cycle.
+was not read in the cycle before (section 3.4 gives the fold buffers'
+select), and the entry store's lane select and the three tables' capture
+registers load only in the cycle after a read, so the X never reached a
+register there either. The lockstep run shows it: it simulates revision
+2 and the derivative apart under every run of the locked bench, records
+every output port at both edges of its clock, and compares the two
+records.
 
 The gate's latch follows ENA or SE while CLK is low. Every chip enable is
 decoded from registers that reset synchronously, so the latch is known
-from the first low phase after the reset's first edge, and no macro sees
-an unknown edge. In scan shift scan_en opens every gate, so the macros
-see every shift edge as in the block, and they stay outside the chains.
-In capture the gates follow the chip enables.
+from the first low phase after the synchronized reset takes effect, the
+third clock edge after rst_n falls. Before that, from power-up, a macro
+may see unknown edges with unknown enables and addresses, where revision
+2's macros saw known edges with unknown enables. Either way the memory
+content is not valid after a core reset (Moguer-SCE interface, section
+8). In scan shift scan_en opens every gate, so the macros see every shift
+edge as in the block, and they stay outside the chains. In capture the
+gates follow the chip enables. A gate drives only its macro, so scan
+does not test its latch or enable: a stuck gate shows only in a
+functional pass over the memories in chip test.
 
 10.3 Clock structure
 --------------------
@@ -970,6 +989,10 @@ the nearest leaf buffer of its own clock's tree: the core clock's for the
 entry store and the three tables, the datapath clock's for the fold
 buffers. The macro is then clocked with that leaf's registers, one gate
 delay after its feed, as it was one buffer delay after it in the block.
+The gate adds 5.7 to 6.8 fF to its feed net, against 0.5 to 2.3 fF for
+the buffer it replaces, after the tree is built. The repair after the
+tree and every later stage time that load, and the stage reports give
+the skew.
 
 The budgets of section 7.1 are derived again with the gate's delay in
 place of the buffer's. The table gives them at SS with a 943 ps period,
@@ -993,25 +1016,30 @@ Macro input hold              About 50 ps at each corner on the macros' M4 pins.
 ------------------
 
 The chip enable now also ends at the gate's latch. It is timed at the
-gate's clock pin, one gate delay earlier than the macro's clk, and the
-latch's setup at SS is 57 to 75 ps in the RVT view against the macro's
-50 ps at ce_in. An enable path therefore loses the gate's delay plus up
-to 25 ps of setup against revision 2. The longest are the outer banks'
+gate's clock pin, where the block had its macro clock buffer's input, and
+the latch's setup at SS is 87.1 ps for a rising ENA (63.5 ps falling) in
+the chosen view, against the macro's 50 ps at ce_in. An enable path
+therefore loses the buffer's delay at that macro plus 37.1 ps against
+revision 2: 72 ps behind a BUFx12f, 85 ps behind a BUFx6f and 109 ps
+behind a BUFx4. The longest are the outer banks'
 read and write enables, decoded from the fold unit's pass and count
 registers, and the entry store's write enable during a load. In release
 1.1's layout their worst slack at ce_in at SS is +159.7 ps (the row-eq
-table's read enable, from the weight generator's fetch flag), then
-+161.6 ps (weight buffer bank 4, from the fold unit's pass register) and
-+247.7 ps at the entry store, so the gate is expected to leave about
-+84 ps on the worst enable.
+table's read enable, from the weight generator's fetch flag, behind a
+BUFx8), then +161.6 ps (weight buffer bank 4, from the fold unit's pass
+register, behind a BUFx4) and +247.7 ps at the entry store, so the gate
+is expected to leave about +53 ps on the worst enable. The derivative
+has no 1.2 GHz grade: at 833 ps the same enables would be short.
 
 If they fall short, the fixes are taken in this order: the LVT gate,
 whose setup and delay are shorter (taken from the start for the slew); a
 one-hot macro select decoded one
 cycle earlier at its source and registered, so that each enable leaves a
-flop; and useful skew on the gate's feed, hooking the gate one level
-higher in the tree. A cycle of latency is never added, since every port
-must behave as revision 2's in every cycle.
+flop; and useful skew on the gate's feed, a delay cell ahead of the
+gate's clock pin, which gives the enable that much more time and takes
+it from the macro's read path, whose budgets are then derived again. A
+cycle of latency is never added, since every port must behave as
+revision 2's in every cycle.
 
 10.5 Expected figures
 ---------------------
