@@ -34,9 +34,11 @@ endif
 # Derivative. VARIANT=compact lays revision 2 out anew from its RTL in the
 # compact outline, through every stage, in build/compact; VARIANT=wide puts
 # each fold buffer on four 256x256 macros in the block's outline, in
-# build/wide. Each one's settings by stage are in flow/variant_NAME.mk. A
-# derivative takes no grade and no functional ECO.
-VARIANTS     := compact wide
+# build/wide; VARIANT=lowpower puts a clock gate in front of every macro,
+# in the block's outline, in build/lowpower. Each one's settings by stage
+# are in flow/variant_NAME.mk. A derivative takes no grade and no
+# functional ECO.
+VARIANTS     := compact wide lowpower
 VARIANT      ?=
 ifneq ($(VARIANT),)
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
@@ -48,9 +50,10 @@ endif
 endif
 # The revision whose patched sources a build reads: a functional ECO's own,
 # or the one that a derivative carries
-SOURCES_OF_compact := rev2
-SOURCES_OF_wide    := rev2
-SOURCE_REVISION    := $(if $(VARIANT),$(SOURCES_OF_$(VARIANT)),$(ECO))
+SOURCES_OF_compact  := rev2
+SOURCES_OF_wide     := rev2
+SOURCES_OF_lowpower := rev2
+SOURCE_REVISION     := $(if $(VARIANT),$(SOURCES_OF_$(VARIANT)),$(ECO))
 
 BASE_BUILD   := build$(if $(GRADE),/$(GRADE))$(if $(VARIANT),/$(VARIANT))
 BUILD        := $(BASE_BUILD)$(if $(ECO),/$(ECO))
@@ -149,8 +152,9 @@ variant_design_args = --design design.json --sources build/$(1)/src \
                       --out design_$(1).json
 
 # Modules that a derivative adds to the revision's sources, and its macros
-VARIANT_FILES_wide  := rtl/sce_sram_256x256.sv
-VARIANT_MACROS_wide := fakeram7_256x256
+VARIANT_FILES_wide     := rtl/sce_sram_256x256.sv
+VARIANT_MACROS_wide    := fakeram7_256x256
+VARIANT_FILES_lowpower := rtl/sce_macro_clock_gate.sv
 
 .PHONY: eco-design check-eco-design test-eco-design
 eco-design:
@@ -381,38 +385,63 @@ bench-released: $(if $(ECO),$(ECO_SOURCES)/applied)
 	$(RUN_BENCH) --rtl-dir rtl --expect-fail --build $(CHECKS)/bench/released --report $(CHECKS)/bench/released.rpt
 
 # ----------------------------------------------------------------------------
-# Wide derivative against revision 2
+# Derivatives against revision 2
 # ----------------------------------------------------------------------------
 
 # Every bench run on revision 2 and on the wide derivative, with the output
-# ports compared at every clock edge. The lockstep must fail on a copy of
-# the derivative with the halves of a buffer's data input swapped, and so
-# must the new buffer's unit bench. On a netlist scan_out is left out,
-# since chains stitched by location end on other flops.
-LOCKSTEP_DIR     = build/wide/checks/lockstep
-LOCKSTEP_NETLIST ?= build/wide/flow/final.v
-LOCKSTEP         = python3 scripts/lockstep.py --threads $(CHECK_THREADS)
+# ports compared at every clock edge; VARIANT=lowpower takes the low-power
+# derivative in its place. The lockstep must fail on a copy of the wide
+# derivative with the halves of a buffer's data input swapped, and so must
+# the new buffer's unit bench. On the low-power derivative it must fail on
+# a copy whose entry store bank 1 is clocked in bank 0's access cycles, and
+# the gated wrappers' unit bench on a copy whose prefix table gate opens a
+# cycle late. On a netlist scan_out is left out, since chains stitched by
+# location end on other flops.
+LOCKSTEP_VARIANT  = $(if $(filter lowpower,$(VARIANT)),lowpower,wide)
+LOCKSTEP_DIR      = build/$(LOCKSTEP_VARIANT)/checks/lockstep
+LOCKSTEP_NETLIST ?= build/$(LOCKSTEP_VARIANT)/flow/final.v
+LOCKSTEP          = python3 scripts/lockstep.py --threads $(CHECK_THREADS)
+LOCKSTEP_MODELS   = build/$(LOCKSTEP_VARIANT)/src/tb/models
+
+# probes and planted fault, by derivative
+LOCKSTEP_PROBES_wide    := tb/lockstep/sce_held_word_probe.sv
+LOCKSTEP_FAULT_wide     := wide_swapped_halves
+LOCKSTEP_FAULT_lowpower := lowpower_neighbour_enable
+LOCKSTEP_COPY_wide      := swapped
+LOCKSTEP_COPY_lowpower  := neighbour
+LOCKSTEP_PROBES          = $(LOCKSTEP_PROBES_$(LOCKSTEP_VARIANT))
+LOCKSTEP_COPY            = $(LOCKSTEP_DIR)/$(LOCKSTEP_COPY_$(LOCKSTEP_VARIANT))
+
+# The gated wrappers' unit bench takes the kit's clock gate through its
+# LVT alias.
+UNIT_LOWPOWER    = build/lowpower/checks/unit
+UNIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+WRITE_ALIASES    = python3 -c 'import sys; sys.path.insert(0, "scripts"); from check_support import write_aliases; \
+                   write_aliases(sys.argv[1], sys.argv[2:])'
 
 .PHONY: lockstep-sources lockstep test-lockstep lockstep-netlist unit-wide test-unit-wide
+.PHONY: unit-lowpower-sources unit-lowpower test-unit-lowpower
 lockstep-sources:
-	@$(MAKE) --no-print-directory ECO=rev2 eco-sources > /dev/null
+	@$(MAKE) --no-print-directory VARIANT= ECO=rev2 eco-sources > /dev/null
 	@$(MAKE) --no-print-directory VARIANT=wide eco-sources > /dev/null
+	$(if $(filter lowpower,$(LOCKSTEP_VARIANT)),@$(MAKE) --no-print-directory VARIANT=lowpower eco-sources > /dev/null)
 
 lockstep: lockstep-sources
-	$(LOCKSTEP) --candidate-extra tb/lockstep/sce_held_word_probe.sv \
-	  --build $(LOCKSTEP_DIR)/rtl --report $(LOCKSTEP_DIR)/rtl.rpt
+	$(LOCKSTEP) --candidate design_$(LOCKSTEP_VARIANT).json --candidate-models $(LOCKSTEP_MODELS) \
+	  $(if $(LOCKSTEP_PROBES),--candidate-extra $(LOCKSTEP_PROBES) )--build $(LOCKSTEP_DIR)/rtl --report $(LOCKSTEP_DIR)/rtl.rpt
 
 test-lockstep: lockstep-sources
-	python3 tests/faults/wide_swapped_halves.py --out $(LOCKSTEP_DIR)/swapped
-	! $(LOCKSTEP) --run +test=workload --candidate $(LOCKSTEP_DIR)/swapped/design.json \
-	  --candidate-models $(LOCKSTEP_DIR)/swapped/tb/models \
-	  --build $(LOCKSTEP_DIR)/swapped/run > $(LOCKSTEP_DIR)/swapped.log
-	@grep -q '^lockstep: FAIL' $(LOCKSTEP_DIR)/swapped.log && grep -q 'first difference on' $(LOCKSTEP_DIR)/swapped.log \
-	  || { tail -n 20 $(LOCKSTEP_DIR)/swapped.log; exit 1; }
-	@echo "test-lockstep: $$(grep -m 1 'first difference on' $(LOCKSTEP_DIR)/swapped.log)"
+	python3 tests/faults/$(LOCKSTEP_FAULT_$(LOCKSTEP_VARIANT)).py --out $(LOCKSTEP_COPY)
+	! $(LOCKSTEP) --run +test=workload --candidate $(LOCKSTEP_COPY)/design.json \
+	  --candidate-models $(LOCKSTEP_COPY)/tb/models \
+	  --build $(LOCKSTEP_COPY)/run > $(LOCKSTEP_COPY).log
+	@grep -q '^lockstep: FAIL' $(LOCKSTEP_COPY).log && grep -q 'first difference on' $(LOCKSTEP_COPY).log \
+	  || { tail -n 20 $(LOCKSTEP_COPY).log; exit 1; }
+	@echo "test-lockstep: $$(grep -m 1 'first difference on' $(LOCKSTEP_COPY).log)"
 
 lockstep-netlist: lockstep-sources
-	$(LOCKSTEP) --candidate-sources $(LOCKSTEP_NETLIST) --no-scan-out --from-ns 20 --timeout 900 \
+	$(LOCKSTEP) --candidate design_$(LOCKSTEP_VARIANT).json --candidate-models $(LOCKSTEP_MODELS) \
+	  --candidate-sources $(LOCKSTEP_NETLIST) --no-scan-out --from-ns 20 --timeout 900 \
 	  --build $(LOCKSTEP_DIR)/netlist --report $(LOCKSTEP_DIR)/netlist.rpt
 
 unit-wide: lockstep-sources
@@ -426,6 +455,35 @@ test-unit-wide: lockstep-sources
 	! build/wide/checks/unit_swapped/obj/sim +verilator+seed+1 > build/wide/checks/unit_swapped/run.log 2>&1
 	@grep -q '^UNIT FAIL' build/wide/checks/unit_swapped/run.log || { tail -n 5 build/wide/checks/unit_swapped/run.log; exit 1; }
 	@echo "test-unit-wide: $$(grep -m 1 '^UNIT FAIL' build/wide/checks/unit_swapped/run.log)"
+
+unit-lowpower-sources:
+	@$(MAKE) --no-print-directory VARIANT=lowpower eco-sources > /dev/null
+	@mkdir -p $(UNIT_LOWPOWER)
+	@$(WRITE_ALIASES) $(UNIT_LOWPOWER)/cell_aliases.v $(UNIT_CELL_MODELS)
+
+# The bench runs in Verilator as the other unit benches, then in four
+# states, where an X on the macro clock or on held read data shows.
+unit-lowpower: unit-lowpower-sources
+	UNIT_BUILD=$(abspath $(UNIT_LOWPOWER)) tb/unit/run.sh sce_sram_gated
+	$(SIMULATOR) tb/unit/sce_sram_gated/files.f sce_sram_gated_tb 1 $(CHECK_THREADS) \
+	  > $(UNIT_LOWPOWER)/sce_sram_gated_four_state.log 2>&1
+	@[ "$$(tail -n 1 $(UNIT_LOWPOWER)/sce_sram_gated_four_state.log)" = "UNIT PASS" ] \
+	  || { tail -n 5 $(UNIT_LOWPOWER)/sce_sram_gated_four_state.log; exit 1; }
+	@grep '^[0-9]* checks over' $(UNIT_LOWPOWER)/sce_sram_gated.log $(UNIT_LOWPOWER)/sce_sram_gated_four_state.log
+
+test-unit-lowpower: unit-lowpower-sources
+	python3 tests/faults/lowpower_late_enable.py --out build/lowpower/checks/unit_late
+	verilator --binary --timing -Wno-fatal --x-assign unique --x-initial unique -j 4 \
+	  --top-module sce_sram_gated_tb -f build/lowpower/checks/unit_late/unit/files.f \
+	  --Mdir build/lowpower/checks/unit_late/obj -o sim > build/lowpower/checks/unit_late/build.log 2>&1
+	! build/lowpower/checks/unit_late/obj/sim +verilator+seed+1 > build/lowpower/checks/unit_late/run.log 2>&1
+	@grep -q '^UNIT FAIL' build/lowpower/checks/unit_late/run.log || { tail -n 5 build/lowpower/checks/unit_late/run.log; exit 1; }
+	! $(SIMULATOR) build/lowpower/checks/unit_late/unit/files.f sce_sram_gated_tb 1 $(CHECK_THREADS) \
+	  > build/lowpower/checks/unit_late/four_state.log 2>&1
+	@grep -q '^UNIT FAIL' build/lowpower/checks/unit_late/four_state.log \
+	  || { tail -n 5 build/lowpower/checks/unit_late/four_state.log; exit 1; }
+	@echo "test-unit-lowpower: $$(grep -m 1 '^UNIT FAIL' build/lowpower/checks/unit_late/run.log)," \
+	  "four states: $$(grep -m 1 '^UNIT FAIL' build/lowpower/checks/unit_late/four_state.log)"
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -480,7 +538,7 @@ release-views: handoff
 # abstract pins, supplies and outline, while its obstructions follow its own
 # layout. The comparison must fail on a pin moved by one track.
 LEF_PINS_REFERENCE = views/$(TOP).lef
-LEF_PINS_KEPT      = wide
+LEF_PINS_KEPT      = wide lowpower
 
 .PHONY: check-lef-pins test-lef-pins
 check-lef-pins:
@@ -572,7 +630,12 @@ signoff: synth gds handoff
 	 $(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(FLOW_DIR)/final.def || status=1; \
 	 $(MAKE) --no-print-directory check-views || status=1; \
 	 $(if $(filter $(VARIANT),$(LEF_PINS_KEPT)),$(MAKE) --no-print-directory check-lef-pins || status=1;) \
+	 $(if $(filter $(VARIANT),$(CLOCK_SLEW_CHECKED)),$(MAKE) --no-print-directory check-clock-slew test-clock-slew || status=1;) \
 	 exit $$status
+
+# A derivative whose plan holds every clock pin to the clock slew limit at
+# every corner, macros' and gates' included
+CLOCK_SLEW_CHECKED = lowpower
 
 # ----------------------------------------------------------------------------
 # The grades side by side
@@ -601,6 +664,18 @@ eco-compare:
 	  $(call eco_column,Grade 1.2 GHz,$(TOP)_1g2,build/1g2,11_finish) \
 	  $(call eco_column,Revision 2 at 833 ps,$(TOP)_1g2_rev2,build/1g2/rev2,14_eco_finish) \
 	  --command "make eco-compare (scripts/eco_compare.py)" --out runs/revision_2_compare.rst
+
+# After revision 2's and the low-power derivative's sign-off runs and
+# hand-off views: their main figures side by side with the power's parts
+# and the macros' clock edges that the power implies against those that
+# the bench counts on the workload run (every edge of every macro in
+# revision 2, and their accesses behind the gates), runs/lowpower_compare.rst.
+.PHONY: lowpower-compare
+lowpower-compare:
+	python3 scripts/eco_compare.py --memories --power-parts --macro-edges 1509950 43147 \
+	  $(call eco_column,Revision 2 at 943 ps,$(TOP)_rev2,build/rev2,14_eco_finish) \
+	  $(call eco_column,Low-power at 943 ps,$(TOP)_lowpower,build/lowpower,11_finish) \
+	  --command "make lowpower-compare (scripts/eco_compare.py)" --out runs/lowpower_compare.rst
 
 # After the sign-off runs and hand-off views of revision 2 at 943 ps and of
 # the compact derivative: their main figures side by side,

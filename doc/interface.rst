@@ -337,3 +337,15 @@ it apart from revision 2 or the compact derivative. Its scan chains hold
 chip test that shifts the chains must count the longer chains. The
 Moguer-SCE specification, section 9, gives its organization, and the
 Moguer-SCE integration datasheet its views and figures.
+
+The low-power derivative (release 1.6) is revision 2 with a clock gate in
+front of every SRAM macro, laid out anew in the block's outline. Its
+ports, pin positions, supply pins, registers and behaviour, ID 0x5CE00402
+included, are revision 2's, and every port behaves as revision 2's in
+every cycle. The ID does not tell it apart from revision 2 or the other
+derivatives. Its scan chains hold 1,267 flops each, against 1,266 or
+1,267 in revision 2, since the gates are not scan cells. Scan does not
+test the gates, so a chip test that covers the memories with a
+functional pass also covers them. The Moguer-SCE specification, section
+10, gives the gates, and the Moguer-SCE integration datasheet its views
+and figures.

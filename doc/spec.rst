@@ -950,7 +950,8 @@ ps in RVT. Its costs are 0.70 um², 5.7 to 6.8 fF at its clock pin (SS to
 FF) and 10 nW of leakage at TT.
 
 A gated macro sees a rising edge exactly in its access cycles. Its
-rd_out keeps the word of its last read until its next access, and the
+rd_out keeps the word of its last access (a write reads the old word of
+its address) until its next access, and the
 capture registers, unchanged from revision 2, load only in the cycle
 after a read, so they never take a held word. The project's macro models
 drive X on rd_out after a clocked cycle without chip enable. Behind a

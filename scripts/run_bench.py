@@ -17,6 +17,10 @@ import subprocess
 import sys
 import time
 
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_support import CheckError, write_aliases  # noqa: E402
+
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)\b.*$", re.M)
 ERROR = re.compile(r"^ERROR .*$", re.M)
 
@@ -55,14 +59,20 @@ def main():
     try:
         with open(args.design) as handle:
             design = json.load(handle)
-        paths = file_list(design, args.rtl_dir, args.models, args.kit_models)
+        # Cells of the L and SL flavours that the RTL names wrap the RVT models
+        kit_models = args.kit_models
+        if kit_models:
+            aliases = os.path.join(args.build, "cell_aliases.v")
+            write_aliases(aliases, kit_models)
+            kit_models = kit_models + [aliases]
+        paths = file_list(design, args.rtl_dir, args.models, kit_models)
         runs = design["bench"]["plusargs"]
         top = design["bench"]["top"]
         periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == args.clock]
         if len(periods) != 1:
             raise ValueError(f"{args.design} has {len(periods)} clocks on port {args.clock}")
         period_ns = periods[0]
-    except (OSError, KeyError, ValueError) as error:
+    except (OSError, KeyError, ValueError, CheckError) as error:
         lines.append(f"error    {error}")
         runs = []
         status = 1
