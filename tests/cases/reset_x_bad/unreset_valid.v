@@ -44,6 +44,7 @@ module moguer_sce (clk, rst_n, pclk, presetn, pk_valid, pk_ready, pk_data,
  INVx1_ASAP7_75t_R reset_invert (.A(reset_first_n), .Y(reset_first_q));
  DFFHQNx1_ASAP7_75t_L reset_second (.CLK(clk), .D(reset_first_q), .QN(reset));
  DFFHQNx1_ASAP7_75t_R ready_flop (.CLK(clk), .D(reset), .QN(tr_in_ready));
+ ICGx1_ASAP7_75t_R datapath_gate (.CLK(clk), .ENA(reset), .SE(low), .GCLK(datapath_clock));
  assign tr_out_last = low;
  assign apb_pslverr = low;
  assign scan_out[0] = low;
