@@ -55,6 +55,10 @@ export BUFFER_MACRO          = fakeram_256x128
 export BUFFER_MACROS         = 8
 export MACRO_CHANNELS        =
 export MACRO_ROW_ANCHOR      =
+# A clock gate of its own in front of each macro (0 or 1), fixed at this
+# distance in um outside the macro face that holds the clock pin
+export MACRO_CLOCK_GATES     = 0
+export MACRO_GATE_OFFSET     = 2.0
 
 # Signal pins by group: edge, layer, first position, pitch and order
 export PIN_PLAN              = flow/pin_plan.tcl
@@ -150,6 +154,9 @@ export MACRO_CLOCK_PIN       = clk
 # Skew and register clock slew in ps at SS
 export CTS_MAX_SKEW          = 25
 export CTS_MAX_SLEW          = 50
+# The constraints give no clock transition limit; the clock slew check
+# takes sign-off's, in ps, at every corner
+export CLOCK_SLEW_LIMIT_PS   = 60
 export CTS_WIRE_LAYER        = M5
 # Nets of the tree above the leaves, and their width and spacing in um. M6
 # and M7 take only the widths of their width table (0.032, 0.16, 0.288 um

@@ -330,5 +330,67 @@ tapcell -tapcell_master [setting TAP_CELL] -endcap_master [setting TAP_CELL] \
     -distance [setting TAP_DISTANCE] \
     -halo_width_x [setting MACRO_HALO_X] -halo_width_y [setting MACRO_HALO_Y]
 
+# ----------------------------------------------------------------------------
+# Macro clock gates
+# ----------------------------------------------------------------------------
+
+# Each macro's own gate is fixed in the row at its clock pin's height, just
+# outside the face that holds the pin, where the block puts its macro clock
+# buffer. A tap in that spot moves it outwards, site by site.
+proc overlaps_any {box} {
+    foreach inst [$::block getInsts] {
+        set other [$inst getBBox]
+        if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} { continue }
+        if {[$other xMin] < [lindex $box 2] && [$other xMax] > [lindex $box 0]
+            && [$other yMin] < [lindex $box 3] && [$other yMax] > [lindex $box 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+if {[setting MACRO_CLOCK_GATES]} {
+    set offset [expr {round([setting MACRO_GATE_OFFSET] * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        set pin [$inst findITerm [setting MACRO_CLOCK_PIN]]
+        set gate [[[$pin getNet] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "macro clock gates: [$inst getName] is clocked by [$gate getName], not a gate"
+        }
+        set pin_box [$pin getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set row ""
+        foreach candidate [$block getRows] {
+            set row_box [$candidate getBBox]
+            if {[$row_box yMin] <= $pin_y && $pin_y < [$row_box yMax]} { set row $candidate }
+        }
+        if {$row eq ""} {
+            error "macro clock gates: no row at the clock pin of [$inst getName]"
+        }
+        set width [[$gate getMaster] getWidth]
+        set height [[$gate getMaster] getHeight]
+        set box [$inst getBBox]
+        set row_x [[$row getBBox] xMin]
+        set y [[$row getBBox] yMin]
+        if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+            set step [expr {-$site_width}]
+            set x [expr {$row_x + [snap_down [expr {[$box xMin] - $offset - $width - $row_x}] $site_width]}]
+        } else {
+            set step $site_width
+            set x [expr {$row_x + [snap_up [expr {[$box xMax] + $offset - $row_x}] $site_width]}]
+        }
+        while {[overlaps_any [list $x $y [expr {$x + $width}] [expr {$y + $height}]]]} {
+            set x [expr {$x + $step}]
+        }
+        $gate setOrient [$row getOrient]
+        $gate setLocation $x $y
+        $gate setPlacementStatus FIRM
+        puts [format "macro clock gates: %-44s %s at %.3f %.3f" [$inst getName] [$gate getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+}
+
 connect_supplies
 save_stage [setting STAGE]

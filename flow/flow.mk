@@ -50,6 +50,7 @@ endef
 FLOORPLAN_SETTINGS = DESIGN_TOP TIMING_CORNER MACRO_MASTERS START_CELL_AREA DIE_WIDTH DIE_HEIGHT CORE_MARGIN PLACE_SITE \
                      MACRO_CHANNEL MACRO_PAIR_GAP MACRO_HALO_X MACRO_HALO_Y CHANNEL_MOUTH ROW_END_KEEPOUT \
                      BUFFER_MACRO BUFFER_MACROS MACRO_CHANNELS MACRO_ROW_ANCHOR \
+                     MACRO_CLOCK_PIN MACRO_CLOCK_GATES MACRO_GATE_OFFSET \
                      PIN_PLAN TAP_CELL TAP_DISTANCE
 GRID_SETTINGS      = GRID_PIN_LAYER GRID_STRAPS GRID_MACRO_STRAPS GRID_CUT_PITCH_M6_M7 GRID_CUT_PITCH_M8_M9 \
                      GRID_RESISTANCE_M8 GRID_RESISTANCE_M9
@@ -72,7 +73,7 @@ $(eval $(call flow_stage,6_detail_place,detail_place,$(FLOW_SDC) $(FLOW_SDC_SOUR
 SCENE_SETTINGS     = FLOW_CORNERS FLOW_MODES FLOW_SCENES SETUP_SCENE TYPICAL_SCENE HOLD_SCENES REPORT_SCENES CLOCK_PORTS PORT_PATHS \
                      REPORT_PATHS MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER MACRO_MASTERS SCAN_ENABLE \
                      DONT_USE_CELLS
-CTS_SETTINGS       = CTS_BUFFERS CTS_ROOT_BUFFER MACRO_CLOCK_PIN CTS_MAX_SKEW CTS_MAX_SLEW CTS_WIRE_LAYER \
+CTS_SETTINGS       = CTS_BUFFERS CTS_ROOT_BUFFER MACRO_CLOCK_PIN MACRO_CLOCK_GATES CTS_MAX_SKEW CTS_MAX_SLEW CTS_WIRE_LAYER \
                      CLOCK_TRUNK_LAYERS CLOCK_TRUNK_WIDTH CLOCK_TRUNK_SPACING CTS_SETUP_MARGIN HOLD_MARGIN
 
 # Every corner's Liberty and every mode's constraints time the stages from
@@ -160,7 +161,7 @@ FORCE:
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: path-classes port-paths floorplan grid place clock-tree global-route detail-route eco finish gds flow-ci outline check-floorplan check-floorplan-bad \
+.PHONY: path-classes port-paths check-clock-slew test-clock-slew floorplan grid place clock-tree global-route detail-route eco finish gds flow-ci outline check-floorplan check-floorplan-bad \
         check-pins-stable test-compare-pins flow-guards layout-picture flow-times
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -195,8 +196,9 @@ FLOORPLAN_DEF ?= $(FLOW_DIR)/6_detail_place.def
 check-floorplan:
 	CHECK_DEF=$(FLOORPLAN_DEF) $(PNR) scripts/check_floorplan.tcl
 
-# Each case damages the placed layout or a setting, and names the item that
-# must fail; the target fails if the check passes or fails elsewhere.
+# Each case damages the placed layout or a setting, and names the items that
+# must fail, for a set of targets where they differ; the target fails if the
+# check passes or fails elsewhere.
 FLOORPLAN_BAD_CASES = $(sort $(filter-out tests/cases/floorplan/guard_%,$(wildcard tests/cases/floorplan/*.tcl)))
 # A derivative adds cases of its own targets
 FLOORPLAN_BAD_CASES += $(if $(VARIANT),$(sort $(wildcard tests/cases/floorplan_$(VARIANT)/*.tcl)))
@@ -204,7 +206,8 @@ FLOORPLAN_BAD_CASES += $(if $(VARIANT),$(sort $(wildcard tests/cases/floorplan_$
 check-floorplan-bad: $(FLOW_DIR)/6_detail_place.def
 	@for case in $(FLOORPLAN_BAD_CASES); do \
 	   name=$$(basename $$case .tcl); \
-	   item=$$(sed -n 's/^# fails: //p' $$case); \
+	   item=$$(sed -n 's/^# fails $(FLOORPLAN_TARGETS): //p' $$case); \
+	   [ -n "$$item" ] || item=$$(sed -n 's/^# fails: //p' $$case); \
 	   log=$(FLOW_DIR)/check_floorplan_$$name.log; \
 	   if CHECK_DEF=$(FLOW_DIR)/6_detail_place.def CHECK_CASE=$$case \
 	      $(PNR) scripts/check_floorplan.tcl > $$log 2>&1; then \
@@ -311,6 +314,36 @@ path-classes:
 	PATH_CLASSES_STAGE=11_finish PATH_CLASSES_SPEF=$(FLOW_DIR)/10_eco.spef PATH_CLASSES_REPORT=$(FLOW_DIR)/final_classes.rpt \
 	  $(PNR) flow/path_classes.tcl > $(FLOW_DIR)/final_classes.log 2>&1 || { tail -n 20 $(FLOW_DIR)/final_classes.log; exit 1; }
 	@cat $(FLOW_DIR)/final_classes.rpt
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# Slew at every clock sink of the final layout (registers, macros and
+# gates) in every mode at every corner, one corner a session. The case must
+# fail on a macro clock driver at its smallest size, and a missing
+# parasitics file must stop the check.
+CLOCK_SLEW_RUN = CLOCK_SLEW_DB=$(FLOW_DIR)/final.odb $(PNR) scripts/check_clock_slew.tcl
+
+check-clock-slew:
+	@status=0; for corner in $(FLOW_CORNERS); do \
+	   CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_SPEF=$(FLOW_DIR)/final.spef \
+	   CLOCK_SLEW_REPORT=$(FLOW_DIR)/final_clock_slew_$$corner.rpt \
+	   $(CLOCK_SLEW_RUN) > $(FLOW_DIR)/final_clock_slew_$$corner.log 2>&1 || status=1; \
+	   cat $(FLOW_DIR)/final_clock_slew_$$corner.rpt 2>/dev/null || tail -n 20 $(FLOW_DIR)/final_clock_slew_$$corner.log; \
+	 done; exit $$status
+
+test-clock-slew:
+	@! CLOCK_SLEW_CORNER=SS CLOCK_SLEW_SPEF=$(FLOW_DIR)/final.spef CLOCK_SLEW_REPORT=$(FLOW_DIR)/clock_slew_small_gate.rpt \
+	  CLOCK_SLEW_CASE=tests/cases/clock_slew/small_gate.tcl $(CLOCK_SLEW_RUN) > $(FLOW_DIR)/clock_slew_small_gate.log 2>&1
+	@grep -q '^clock slew check: fault macros .*u_prefix.* ps$$' $(FLOW_DIR)/clock_slew_small_gate.rpt \
+	  && grep -q '^clock slew check: FAIL$$' $(FLOW_DIR)/clock_slew_small_gate.rpt \
+	  || { tail -n 20 $(FLOW_DIR)/clock_slew_small_gate.log; exit 1; }
+	@! CLOCK_SLEW_CORNER=SS CLOCK_SLEW_SPEF=$(FLOW_DIR)/absent.spef CLOCK_SLEW_REPORT=$(FLOW_DIR)/clock_slew_absent.rpt \
+	  $(CLOCK_SLEW_RUN) > $(FLOW_DIR)/clock_slew_absent.log 2>&1
+	@grep -q 'absent.spef does not exist' $(FLOW_DIR)/clock_slew_absent.log \
+	  || { tail -n 5 $(FLOW_DIR)/clock_slew_absent.log; exit 1; }
+	@echo "test-clock-slew: $$(grep -m 1 '^clock slew check: fault' $(FLOW_DIR)/clock_slew_small_gate.rpt); a missing parasitics file stopped the check"
 
 # ----------------------------------------------------------------------------
 # Port paths

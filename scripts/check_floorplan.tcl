@@ -9,14 +9,18 @@ source flow/common.tcl
 # ----------------------------------------------------------------------------
 
 # The block's targets, and those that a derivative's plan changes (the
-# Moguer-SCE specification, sections 6, 8 and 9). Each channel's width is
+# Moguer-SCE specification, sections 6, 8, 9 and 10). Each channel's width is
 # given west to east where a plan sizes them one by one, and the entry
 # store's x where the row is built from it.
 set targets {
-    block   {start_utilization 52.0 buffer_macro fakeram_256x128 buffer_count 8 channels {} store_x {}}
-    compact {start_utilization 60.0 buffer_macro fakeram_256x128 buffer_count 8 channels {} store_x {}}
-    wide    {start_utilization 52.0 buffer_macro fakeram7_256x256 buffer_count 4
-             channels {23.5 17.7 12.0 12.0 12.0 12.0 23.5} store_x 231.930}
+    block    {start_utilization 52.0 buffer_macro fakeram_256x128 buffer_count 8 channels {} store_x {}
+              macro_gates 0}
+    compact  {start_utilization 60.0 buffer_macro fakeram_256x128 buffer_count 8 channels {} store_x {}
+              macro_gates 0}
+    wide     {start_utilization 52.0 buffer_macro fakeram7_256x256 buffer_count 4
+              channels {23.5 17.7 12.0 12.0 12.0 12.0 23.5} store_x 231.930 macro_gates 0}
+    lowpower {start_utilization 52.0 buffer_macro fakeram_256x128 buffer_count 8 channels {} store_x {}
+              macro_gates 1}
 }
 set target_name [setting FLOORPLAN_TARGETS]
 if {![dict exists $targets $target_name]} {
@@ -259,6 +263,58 @@ if {$store_x ne ""} {
     }
 }
 verdict macros $faults
+
+# ----------------------------------------------------------------------------
+# Macro clock gates
+# ----------------------------------------------------------------------------
+
+# Where each macro has its own gate, the gate alone drives the macro's
+# clock pin and stands fixed in the row at the pin's height, outside the
+# face that holds the pin and its halo, within a few microns of it.
+set gate_reach 6.0
+set faults {}
+if {$macro_gates} {
+    foreach inst $macros {
+        set name [$inst getName]
+        set pin [$inst findITerm clk]
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            lappend faults "$name has no clock net"
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            lappend faults "$name is not clocked by a gate"
+            continue
+        }
+        set gate [$driver getInst]
+        if {[llength [$net getITerms]] != 2} {
+            lappend faults "[$gate getName] drives [expr {[llength [$net getITerms]] - 1}] pins, not only $name"
+        }
+        if {[$gate getPlacementStatus] ne "FIRM"} {
+            lappend faults "[$gate getName] is [$gate getPlacementStatus], not fixed"
+        }
+        set box [$inst getBBox]
+        set gate_box [$gate getBBox]
+        set pin_box [$pin getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set halo [expr {round([setting MACRO_HALO_X] * $dbu)}]
+        if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+            set gap [expr {[$box xMin] - [$gate_box xMax]}]
+        } else {
+            set gap [expr {[$gate_box xMin] - [$box xMax]}]
+        }
+        if {$gap < $halo || $gap > round($gate_reach * $dbu)
+            || $pin_y < [$gate_box yMin] || $pin_y >= [$gate_box yMax]} {
+            lappend faults "[$gate getName] at ([um [$gate_box xMin]], [um [$gate_box yMin]]) is not beside the clock pin of $name ([um $gap] um off its face)"
+        }
+    }
+    if {[llength $macros] == 0} {
+        lappend faults "no macros"
+    }
+}
+verdict clock_gates $faults
 
 # ----------------------------------------------------------------------------
 # Keep-outs

@@ -61,6 +61,35 @@ def macro_count(lists_dir, build):
     return int(match.group(1))
 
 
+def power_parts(report_path, gate_pattern):
+    """Macros' and gates' parts of a sign-off run's power, in mW, from its
+    per-instance table beside report.json."""
+    path = os.path.join(os.path.dirname(report_path), "power", "instances.tsv")
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Missing(str(error))
+    header = lines[0].split("\t") if lines else []
+    needed = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
+    if any(name not in header for name in needed):
+        raise Missing(f"{path} lacks the columns {', '.join(needed)}")
+    index = {name: header.index(name) for name in needed}
+    parts = {"clock": 0.0, "pins": 0.0, "leakage": 0.0, "total": 0.0, "gates": 0.0, "gate_count": 0}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise Missing(f"{path}: a line of {len(fields)} fields")
+        if fields[index["cell"]].startswith("fakeram"):
+            parts["clock"] += float(fields[index["internal_w"]]) * 1e3
+            parts["pins"] += float(fields[index["switching_w"]]) * 1e3
+            parts["leakage"] += float(fields[index["leakage_w"]]) * 1e3
+            parts["total"] += float(fields[index["total_w"]]) * 1e3
+        elif re.search(gate_pattern, fields[index["instance"]]):
+            parts["gates"] += float(fields[index["total_w"]]) * 1e3
+            parts["gate_count"] += 1
+    return parts
+
+
 def stage_figure(path, name):
     try:
         text = open(path).read()
@@ -80,6 +109,13 @@ def main():
     parser.add_argument("--outline", action="store_true", help="add the die and core areas, for layouts of different outlines")
     parser.add_argument("--memories", action="store_true",
                         help="add the macro count and area and the slice cycles, for layouts of different memories")
+    parser.add_argument("--power-parts", action="store_true",
+                        help="add the macros' and gates' parts of the power and the standard cells' parts")
+    parser.add_argument("--gate-pattern", default=r"\.u_gate\.u_icg$", help="instance names of the macro clock gates")
+    parser.add_argument("--clock-energy-pj", type=float, default=2.69,
+                        help="a macro's clock energy a cycle in its views, for the edges that the power implies")
+    parser.add_argument("--macro-edges", nargs="*", type=int, default=[],
+                        help="rising edges at the macros' clock pins in the workload run, one a column")
     parser.add_argument("--command", required=True, help="the command that wrote the table, for its header")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -138,6 +174,30 @@ def main():
         rows.append(["  of it in the macros (mW)"] + each("macro_power_mw", 1, 2))
         rows.append(["  clock network (mW)"] + each("clock_power_mw", 1, 2))
         rows.append(["  leakage (mW)"] + each("leakage_power_mw", 1, 3))
+        if args.power_parts:
+            parts = [power_parts(column[1], args.gate_pattern) for column in args.column]
+            assumed = [report["figures"]["macro_power_mw"] - part["total"] for report, part in zip(reports, parts)]
+            rows.append(["  macros, assumed for static drop (mW)"] + [f"{value:.2f}" for value in assumed])
+            rows.append(["  macros, clock in the views (mW)"] + [f"{part['clock']:.2f}" for part in parts])
+            rows.append(["  macros, leakage in the views (mW)"] + [f"{part['leakage']:.3f}" for part in parts])
+            rows.append(["  macros, pins in the views (mW)"] + [f"{part['pins']:.3f}" for part in parts])
+            rows.append(["  macro clock gates (mW)"]
+                        + [f"{part['gates']:.3f} ({part['gate_count']})" for part in parts])
+            rows.append(["  standard cells, clock network (mW)"] + each("clock_power_mw", 1, 2))
+            rows.append(["  standard cells, sequential (mW)"] + each("sequential_power_mw", 1, 2))
+            rows.append(["  standard cells, combinational (mW)"] + each("combinational_power_mw", 1, 2))
+            rows.append(["  standard cells, leakage (mW)"]
+                        + [f"{report['figures']['leakage_power_mw'] - part['leakage']:.3f}"
+                           for report, part in zip(reports, parts)])
+            # The run's length from its energy and power; the views charge
+            # the clock energy on each edge, so it gives the rising edges.
+            edges = [part["clock"] * report["figures"]["workload_energy_nj"] / report["figures"]["power_mw"]
+                     * 1e3 / args.clock_energy_pj for report, part in zip(reports, parts)]
+            rows.append(["Macro clock edges, from the clock energy"] + [f"{value:,.0f}" for value in edges])
+            if args.macro_edges:
+                if len(args.macro_edges) != len(args.column):
+                    raise ValueError(f"{len(args.macro_edges)} edge counts for {len(args.column)} columns")
+                rows.append(["Macro clock edges, counted in the bench"] + [f"{value:,}" for value in args.macro_edges])
         rows.append(["Workload energy (nJ)"] + each("workload_energy_nj", 1, 0))
         rows.append(["Static IR drop, worst rail (%)"] + each("ir_drop_pct", 1, 2))
         rows.append(["Evaluation latency (bench)"] + each("bench_max_eval_latency", 1, 0))
