@@ -57,6 +57,17 @@ wide_rtl_chain() {
 wide_rtl_chain > "$log_dir/wide_rtl_chain.out" 2>&1 &
 wide_rtl_job=$!
 
+# The low-power derivative's function likewise: revision 2's bench on it,
+# the gated wrappers' unit bench and the lockstep run on RTL, the last two
+# also on their planted faults.
+lowpower_rtl_chain() {
+  step lowpower_bench      make VARIANT=lowpower bench
+  step lowpower_unit       make unit-lowpower test-unit-lowpower
+  step lowpower_lockstep   make VARIANT=lowpower lockstep test-lockstep
+}
+lowpower_rtl_chain > "$log_dir/lowpower_rtl_chain.out" 2>&1 &
+lowpower_rtl_job=$!
+
 step model_self_test python3 model/sce_model.py --self-test
 step model_cases     python3 model/sce_model.py --check tests/cases
 step views_synth     make views synth
@@ -105,6 +116,17 @@ wide_chain() {
 }
 wide_chain > "$log_dir/wide_chain.out" 2>&1 &
 wide_job=$!
+
+# The low-power derivative's layout: synthesis, placement with the gates
+# fixed beside their macros, the floorplan check with its bad cases and the
+# early sign-off checks.
+lowpower_chain() {
+  step lowpower_place      make VARIANT=lowpower synth place
+  step lowpower_floorplan  make VARIANT=lowpower check-floorplan check-floorplan-bad
+  step lowpower_early      signoff run signoff/moguer_sce_lowpower.toml --early build/lowpower/flow/6_detail_place.def
+}
+lowpower_chain > "$log_dir/lowpower_chain.out" 2>&1 &
+lowpower_job=$!
 
 step cell_list_fails make test-cell-list
 step flow_place      make flow-ci
@@ -170,8 +192,19 @@ for name in wide_place wide_floorplan wide_early wide_bench wide_unit wide_locks
   fi
 done
 
+wait $lowpower_job $lowpower_rtl_job
+cat "$log_dir/lowpower_chain.out" "$log_dir/lowpower_rtl_chain.out"
+for name in lowpower_place lowpower_floorplan lowpower_early lowpower_bench lowpower_unit lowpower_lockstep; do
+  if grep -q "^PASS  $name " "$log_dir/lowpower_chain.out" "$log_dir/lowpower_rtl_chain.out"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+done
+
 wait $function_job
-grep -h '^SIGNOFF' build/ci/signoff_function.log build/ci/signoff_early.log build/ci/grade_early.log build/ci/compact_early.log build/ci/wide_early.log 2>/dev/null
+grep -h '^SIGNOFF' build/ci/signoff_function.log build/ci/signoff_early.log build/ci/grade_early.log build/ci/compact_early.log build/ci/wide_early.log build/ci/lowpower_early.log 2>/dev/null
 
 # The background step counted in its own shell, so count it from its log.
 if grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' build/ci/signoff_function.log; then
