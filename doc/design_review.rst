@@ -213,9 +213,12 @@ L3   Low      The 110 mW goal is not in a locked file                       None
                                                                             configuration as revision 2's [frozen] table is, while every README's row
                                                                             limit comes from the locked block limits
 L4   Low      With the gate in the wrapper, the clock tree stage took the   Gates are placed and fixed beside their pins at the          Floorplan check (clock_gates) with a
-              macro's clock pin off the gate's output net and stopped on    floorplan stage, found by query; the gates' CLK pins come    bad case of a gate moved from its
-              "no leaf", and a gate placed only at the clock tree stage     off before the trees are built and each is hooked onto the   pin, and the clock tree stage's log
-              would fail a floorplan check run on the placed design         net that feeds its nearest leaf afterwards, with no buffer   of each gate's feed
+              macro's clock pin off the gate's output net and stopped on    floorplan stage, found by query. The plan hooked each gate's bad case of a gate moved from its pin,
+              "no leaf", and a gate placed only at the clock tree stage     clock pin onto the net that feeds its nearest leaf after the and the clock tree stage's log of each
+              would fail a floorplan check run on the placed design         trees; as built (run lp-01 showed those nets over the slew   gate's leaf
+                                                                            limit) the macros' pins come off the gates before the trees,
+                                                                            the tree builder gives each gate a leaf, and each macro goes
+                                                                            back onto its gate, with no buffer
 L5   High     The plan's 1.83 mW is a count of revision 2's enables; if the Section 10.1 states that sign-off's power item reads the     Comparison table (clock energy against
               power run charged the gated macro clocks at the core clock's  final netlist's activity over the whole workload run, the    accesses) and the gated wrapper's unit
               rate, or a gate stuck open, no figure would show it           gated nets included; the comparison table sets each macro    bench (an edge exactly in access
@@ -233,9 +236,9 @@ L8   Medium   The lockstep run was not defined; the masking argument cited  Sect
               store and the tables                                          under every bench run, every output port recorded at both    (read data held between accesses)
                                                                             clock edges and compared
 L9   Medium   The 60 ps limit stands nowhere in the constraints, the        Section 10.2 names sign-off's clock slew limit and the       Project's clock slew check on the
-              block's BUFx4 would break it at SS, and each gate adds 5.7 to project's check at every corner; section 10.3 states the     final layout (every register, gate and
-              6.8 fF to a feed net after the tree is built                  feed load, which the repair after the tree times             macro clock pin, both modes, three
-                                                                                                                                         corners; fails on a weak driver);
+              block's BUFx4 would break it at SS, and each gate adds 5.7 to project's check at every corner; as built the gates are      final layout (every register, gate and
+              6.8 fF to a feed net after the tree is built                  sinks of the tree (section 10.3), so the tree builder sees   macro clock pin, both modes, three
+                                                                            their load                                                   corners; fails on a weak driver);
                                                                                                                                          stage reports' skew
 L10  Medium   The interface did not name the derivative, which reads the    The interface's revisions paragraph names release 1.6 and    Scan shift check (chain lengths) and
               same ID as revision 2                                         says that the ID, ports, pins, registers and chain lengths   the bench's ID read

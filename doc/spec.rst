@@ -983,60 +983,70 @@ functional pass over the memories in chip test.
 
 Each gate takes the place of the buffer beside its macro's clock pin. It
 is placed and fixed beside the pin at the floorplan stage, found by
-query. Before the clock trees are built, the gates' CLK pins come off
-their nets, as the macros' clock pins do in the block. Once the trees
-stand, each gate's CLK is hooked with no buffer onto the net that feeds
-the nearest leaf buffer of its own clock's tree: the core clock's for the
-entry store and the three tables, the datapath clock's for the fold
-buffers. The macro is then clocked with that leaf's registers, one gate
-delay after its feed, as it was one buffer delay after it in the block.
-The gate adds 5.7 to 6.8 fF to its feed net, against 0.5 to 2.3 fF for
-the buffer it replaces, after the tree is built. The repair after the
-tree and every later stage time that load, and the stage reports give
-the skew.
+query. Before the clock trees are built, the macros' clock pins come off
+the gates' outputs, as they come off their nets in the block, and the
+gates stay on their clocks. The tree builder takes each gate's clock pin
+as a sink like a register's, on the core clock's tree for the entry store
+and the three tables and on the datapath clock's for the fold buffers,
+and gives it a leaf within the tree's slew and skew targets. Once the
+trees stand, each macro goes back onto its gate's output, with no buffer.
+The macro is then clocked one gate delay after the registers of its
+leaf.
 
-The budgets of section 7.1 are derived again with the gate's delay in
-place of the buffer's. The table gives them at SS with a 943 ps period,
-and the hold need at FF.
+The plan first hooked each gate onto the net that feeds its nearest
+leaf, as the block hooks its macro clock buffers, so that the macro would
+be clocked with that leaf's registers. Those nets drive 3 to 20 leaf
+buffers across up to 90 um, and at the gates' clock pins they reached up
+to 89 ps at SS and 80 ps at TT, over the 60 ps limit (Moguer-SCE runs, run
+lp-01). The block's buffers there are not held to the limit. On a leaf,
+every gate's clock pin stays within it.
+
+With gated macros every clock gate, the datapath gate included, passes
+the walk that gives the tree's upper nets the trunk's layers and rule, so
+the datapath tree's upper nets take the rule too. A trunk net that feeds a
+clock gate is driven by the root buffer's size. On the tree builder's
+own net the datapath gate's clock pin read 66 ps at SS, and 61 ps with
+the rule alone (runs lp-02 and lp-03).
+
+The budgets of section 7.1 are derived again with the gate's delay
+between the macro's clock and its leaf's. The table gives them at SS
+with a 943 ps period, and the hold need at FF.
 
 ============================= =====================================================================
 Path                          Budget
 ============================= =====================================================================
-Macro read                    943 − 28 uncertainty − 240 macro access − 30 setup − 20 skew = 625 ps,
-                              unchanged: the macro's clock follows its feed by the gate's 38.6 ps
-                              against 35.2 to 71.7 ps for the block's buffers
-Macro chip enable at the gate 943 − 28 − 87.1 latch setup = 828 ps from the feed's edge, against
-                              943 − 28 − 50 + 38.6 = 904 ps at ce_in: 76 ps less
-Macro address and data        943 − 28 − 50 setup + 38.6 gate = 904 ps, as at the block's buffer
-Macro input hold              About 50 ps at each corner on the macros' M4 pins. The gate's 20.3 ps
-                              at FF lies within the block's buffers' 19.5 to 38.6 ps, so the hold
-                              need is the block's, met by the flow's hold repair
+Macro read                    943 − 28 uncertainty − 240 macro access − 30 setup − 20 skew − 38.6
+                              gate = 586 ps for the bank select, the capture and wire
+Macro chip enable at the gate 943 − 28 − 87.1 latch setup = 828 ps from the leaf's edge, against
+                              943 − 28 − 50 = 865 ps at ce_in in the block: 37 ps less
+Macro address and data        943 − 28 − 50 setup + 38.6 gate = 904 ps, 39 ps more than the block's
+Macro input hold              About 50 ps at each corner on the macros' M4 pins, plus the gate's
+                              20.3 ps at FF: about 70 ps, met by the flow's hold repair
 ============================= =====================================================================
 
 10.4 Enable timing
 ------------------
 
 The chip enable now also ends at the gate's latch. It is timed at the
-gate's clock pin, where the block had its macro clock buffer's input, and
-the latch's setup at SS is 87.1 ps for a rising ENA (63.5 ps falling) in
-the chosen view, against the macro's 50 ps at ce_in. An enable path
-therefore loses the buffer's delay at that macro plus 37.1 ps against
-revision 2: 72 ps behind a BUFx12f, 85 ps behind a BUFx6f and 109 ps
-behind a BUFx4. The longest are the outer banks'
-read and write enables, decoded from the fold unit's pass and count
-registers, and the entry store's write enable during a load. In release
-1.1's layout their worst slack at ce_in at SS is +159.7 ps (the row-eq
-table's read enable, from the weight generator's fetch flag, behind a
-BUFx8), then +161.6 ps (weight buffer bank 4, from the fold unit's pass
-register, behind a BUFx4) and +247.7 ps at the entry store, so the gate
-is expected to leave about +53 ps on the worst enable. The derivative
-has no 1.2 GHz grade: at 833 ps the same enables would be short.
+gate's clock pin, on the leaf with the registers, and the latch's setup
+at SS is 87.1 ps for a rising ENA (63.5 ps falling) in the chosen view,
+against the macro's 50 ps at ce_in. An enable path therefore loses about
+37 ps against revision 2, where ce_in was timed at a macro clocked with
+its leaf's registers. The longest are the outer banks' read and write
+enables, decoded from the fold unit's pass and count registers, and the
+entry store's write enable during a load. In release 1.1's layout their
+worst slack at ce_in at SS is +159.7 ps (the row-eq table's read
+enable, from the weight generator's fetch flag), then +161.6 ps (weight
+buffer bank 4, from the fold unit's pass register) and +247.7 ps at the
+entry store, so the gates are expected to leave over +100 ps. On the
+plan's first structure, with the gate a level above the leaf, the loss
+was the block's buffer delay plus 37 ps and the estimate +53 ps. The
+derivative has no 1.2 GHz grade.
 
 If they fall short, the fixes are taken in this order: the LVT gate,
 whose setup and delay are shorter (taken from the start for the slew); a
-one-hot macro select decoded one
-cycle earlier at its source and registered, so that each enable leaves a
-flop; and useful skew on the gate's feed, a delay cell ahead of the
+one-hot macro select decoded one cycle earlier at its source and
+registered, so that each enable leaves a flop; and useful skew on the gate's feed, a delay cell ahead of the
 gate's clock pin, which gives the enable that much more time and takes
 it from the macro's read path, whose budgets are then derived again. A
 cycle of latency is never added, since every port must behave as
