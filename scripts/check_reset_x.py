@@ -21,6 +21,9 @@ parser.add_argument("--kit-models", nargs="*", default=[])
 parser.add_argument("--macro-models", nargs="*", default=[])
 parser.add_argument("--bench", required=True)
 parser.add_argument("--bench-top", default="reset_x_tb")
+parser.add_argument("--gate-probe", default=str(pathlib.Path(__file__).resolve().parent.parent
+                                                / "tb" / "checks" / "reset_x_gate_probe.sv"),
+                    help="the probe that the check binds into every clock gate model")
 parser.add_argument("--simulator", required=True)
 parser.add_argument("--build", required=True)
 parser.add_argument("--seed", type=int, default=1)
@@ -117,7 +120,7 @@ try:
             gates_in_netlist = len(GATE_INSTANCE.findall(netlist_text))
 
     files = arguments.kit_models + [str(aliases)] + sources + arguments.macro_models + \
-        [arguments.bench, str(binds)]
+        [arguments.bench, arguments.gate_probe, str(binds)]
     log = build / "simulation.log"
     status, seconds, text = simulate(arguments.simulator, files, arguments.bench_top, build / "work",
                                      arguments.seed, arguments.threads, arguments.timeout, [], log)
