@@ -27,8 +27,9 @@ reports, "scan check" the scan shift simulation of the final netlist and
 figures row by row. Requirements that come from the specification carry
 no run. Sections 1 to 6 describe release 1.1 at 943 ps; section 7
 describes the 1.2 GHz speed grade, which shares its abstract, and
-section 8 revision 2 (release 1.3) of both, and section 9 the compact
-derivative (release 1.4).
+section 8 revision 2 (release 1.3) of both, section 9 the compact
+derivative (release 1.4), section 10 the wide-memory derivative (release
+1.5) and section 11 the low-power derivative (release 1.6).
 
 1 Placement
 ===========
@@ -819,3 +820,87 @@ which gives the 256x256 macro the power of the 256x128; a compiled
 256x256 macro would draw more than that. Hold at FF keeps 16.1 ps, so section 3.2
 holds unchanged. The worst drop of each rail is still at the prefix
 table.
+
+11 Low-power derivative
+=======================
+
+11.1 What the derivative is
+---------------------------
+
+The low-power derivative, released as 1.6, is revision 2 (section 8)
+with a clock gate in front of every one of its 23 SRAM macros, laid out
+anew from its RTL in the block's outline. Each gate is an
+ICGx8DC_ASAP7_75t_L in the macro's wrapper, enabled by the macro's chip
+enable, with scan_en as its test enable, so a macro is clocked only in
+its access cycles and in every cycle of scan shift. Its function,
+registers and ID (0x5CE00402), port budgets, clocks, modes, scan ports
+and cycle counts are revision 2's, and every port behaves as revision
+2's in every cycle. Its timing views and its abstract's obstructions are
+its own, in views/lowpower. The figures of this section come from run
+rel-1.6lp, the derivative's release run (``make VARIANT=lowpower signoff
+RECORD=1`` on a clean checkout), which rebuilt run lp-04's layout;
+"sign-off" is the sign-off command's report of that run.
+
+11.2 What differs for the chip
+------------------------------
+
+Nothing differs at the pins. The derivative takes the block's place in
+the strip, and its abstract's outline, signal pins and M9 supply pins
+equal release 1.1's, which the abstract pin comparison of the release
+run checks (496 pins, the two supplies included). Sections 1, 3.1 and
+4.1 hold unchanged.
+
+For the chip's timing, each macro is now clocked through its gate, one
+gate delay after the registers of its leaf: 15 to 47 ps after the
+clock's mean arrival at SS, against about the mean in revision 2. That
+lies inside the block, behind the views' pins. The clock's mean latency
+at SS is 375 ps against 432 ps in revision 2, so a chip tree balanced to
+release 1.1's views must be balanced again to the derivative's. The scan
+chains hold 1,267 flops each. Scan does not test the gates, which drive
+only the macros outside the chains, so a stuck gate shows only in a
+functional pass over the memories in chip test.
+
+11.3 Timing, power and IR drop
+------------------------------
+
+Timing is the sign-off command's, at the corner named, on the same port
+budgets as section 3.1. The table sets the derivative beside revision 2
+at 943 ps (rel-1.3, section 8.4).
+
+=========================== ================ ================ ==================
+Figure                      Revision 2, 943  Low-power        Run (low-power)
+                            (rel-1.3)
+=========================== ================ ================ ==================
+Setup, func SS              +66.9 ps         +55.6 ps         rel-1.6lp sign-off
+Setup, func TT, FF          +175.1,          +170.7,          rel-1.6lp sign-off
+                            +229.6 ps        +226.5 ps
+Setup, shift SS             +4.71 ns         +4.18 ns         rel-1.6lp sign-off
+Hold, func SS, TT           +32.9, +24.8 ps  +41.5, +26.1 ps  rel-1.6lp sign-off
+Hold at FF                  +16.1 ps         +16.1 ps         rel-1.6lp sign-off
+Port-register skew, clk, SS 23.6 ps          20.8 ps          rel-1.6lp sign-off
+Clock slew at TT            37.5 ps          39.3 ps          rel-1.6lp sign-off
+Power, workload at TT       167.97 mW        105.11 mW        rel-1.6lp sign-off
+  of which macros           136.17 mW        73.94 mW         rel-1.6lp sign-off
+Static IR drop, VDD, VSS    1.23, 0.97 %     1.03, 0.64 %     rel-1.6lp sign-off
+=========================== ================ ================ ==================
+
+The workload draws 62.9 mW (37 %) less. Of the macros' 73.94 mW, 69.0 mW
+is the specification's flat 3 mW a macro, which the gates do not touch,
+2.97 mW their views' leakage, 1.84 mW their views' clock energy (63.94
+mW in revision 2) and 0.14 mW their pins. The views charge 1.345 pJ on
+each edge at a macro's clk, so 1.84 mW over the run is about 43,500
+rising edges, against the 43,147 accesses that the bench counts. The 23
+gates take 0.03 mW, and the standard cells 31.2 mW against 31.8 mW.
+
+The saving rests on the fakeram views, which charge clock energy on
+every edge whatever ce_in is. A compiled SRAM stops its own internal
+clock while deselected, so with real macros the saving is each macro's
+deselect clock power from its datasheet, which may be far smaller than
+here, and the figure of 105 mW is an estimate. Hold at FF keeps 16.1 ps,
+so section 3.2 holds unchanged. The worst drop of each rail now lies in
+the band over the weight buffer, where the datapath clock's leaves are,
+since the macros' clock power has gone. Every clock pin of the tree, each gate's
+and macro's included, stays within 60 ps at every corner in both modes
+(the project's clock slew check: 51.5 ps worst at SS, at the datapath
+gate).
+
