@@ -539,3 +539,87 @@ moguer_sce_1g2              SIGNOFF PASS moguer_sce_1g2: 31 passed; not applicab
 
 The derivative's release run compared its record, 19 of 19 figures within
 2 % of runs/signoff.csv.
+
+7 Release 1.6
+=============
+
+Release 1.6 adds the low-power derivative, revision 2 with a clock gate
+in front of every one of its 23 SRAM macros, laid out anew in the
+block's outline with the block's pin plan, grid and macro row and closed
+at 943 ps with every limit of the block and its own power goal of at
+most 110 mW on the workload at TT (Moguer-SCE specification, section
+10). ``make VARIANT=lowpower`` builds it in build/lowpower from revision
+2's patched sources and its own modules in variant/lowpower, with the
+settings of flow/variant_lowpower.mk; signoff/moguer_sce_lowpower.toml
+signs it off, and its views are committed in views/lowpower. Run lp-04
+closed it. The released RTL and bench and revision 2's patches are
+unchanged, and the six earlier configurations rebuild their final DEFs
+bit for bit.
+
+The release run rel-1.6lp, ``make VARIANT=lowpower signoff RECORD=1``,
+ran on a clean checkout of commit 226d9ce. It rebuilt lp-04's final DEF
+(a9bc12c606fd...) and final netlist (0e0d35df7e8b...) bit for bit and
+its views, and ended in "SIGNOFF PASS moguer_sce_lowpower: 30 passed; not applicable:
+frozen, antenna, levels, record", with every own check passing:
+the list check on all five netlists (0 outside the list, SLVT 2.94 to
+4.43%), scan shift through the eight chains of 1,267 flops on the final
+netlist, reset X on the RTL and the final netlist with all 24 clock
+gates' latches known, the floorplan check with the gates beside their
+pins, the view check (35 of 35 items), the abstract pin comparison with
+release 1.1's LEF (496 pins, the two supplies included, and the
+outline), and the clock slew check at every register, gate and macro
+clock pin in both modes at every corner with its test.
+
+The table gives the derivative's figures from rel-1.6lp beside revision
+2 at 943 ps from its release runs.
+
+============================== =========================== ===========================
+Figure                         Revision 2 at 943 ps        Low-power
+                               (rel-1.3)                   (rel-1.6lp)
+============================== =========================== ===========================
+Die                            625.05 x 125.01 um          625.05 x 125.01 um
+Macros                         23                          23, each behind its gate
+Setup, func SS, TT, FF         +66.9, +175.1, +229.6 ps    +55.6, +170.7, +226.5 ps
+Setup, shift SS                +4.71 ns                    +4.18 ns
+Hold, func SS, TT, FF          +32.9, +24.8, +16.1 ps      +41.5, +26.1, +16.1 ps
+Worst enable at a gate, SS     --                          +141.8 ps (flow)
+Port-register skew, clk, SS    23.6 ps                     20.8 ps
+Clock skew, latency at SS      41.3 ps, 432 ps             35.7 ps, 375 ps
+Clock slew at TT               37.5 ps                     39.3 ps
+Clock slew, every pin, SS      --                          51.5 ps
+Power, workload at TT          167.97 mW                   105.11 mW (goal 110)
+  of it in the macros          136.17 mW                   73.94 mW
+  macro clock in the views     63.94 mW                    1.84 mW
+  standard cells               31.80 mW                    31.14 mW
+Static IR drop, VDD, VSS       1.23, 0.97 %                1.03, 0.64 %
+SLVT share                     3.75 to 4.59 %              2.94 to 4.43 %
+Cells outside the list         0 on all four netlists      0 on all five netlists
+Instances                      50,283 synthesized,         50,401 synthesized,
+                               63,277 placed               61,405 placed
+Utilization                    54.5 %                      54.4 %
+Wire length                    940,100 um                  933,367 um
+Evaluation latency             20                          20
+Slice cycles                   64,834 at 4 multipliers     64,834 at 4 multipliers
+============================== =========================== ===========================
+
+Revision 2's bench passes unchanged on the derivative, and the lockstep
+run found every output port equal to revision 2's at every clock edge in
+all twelve bench runs on RTL, on the synthesized netlist and on the
+final netlist, with scan_out left out on netlists. The mutant survivors
+are three of revision 2's four. The power is an estimate from the
+fakeram views, which charge clock energy on every edge; compiled SRAMs
+stop their own clocks while deselected, so on real macros the saving is
+their deselect clock power (Moguer-SCE integration datasheet, section
+11.3).
+
+The same checkout had rebuilt the six earlier configurations with
+``make synth gds handoff`` under each one's GRADE, ECO or VARIANT, the
+targets that each sign-off reads. Each final DEF equalled its release's:
+43e70cec20b7... (make), a76e490a05f4... (ECO=rev2), 1cde527cea92...
+(GRADE=1g2), ecee7ef2359f... (GRADE=1g2 ECO=rev2), 5d08dcf0f7fe...
+(VARIANT=compact) and 80a6e3853362... (VARIANT=wide). Trial build
+folders of earlier releases had been removed before, and the disk kept
+over 60 GB free. The checkout is then brought to the release commit,
+which adds the derivative's rows of runs/signoff.csv and the documents,
+for ``signoff run --release`` on each of the seven configurations, one
+after the other.

@@ -67,6 +67,23 @@ moguer_sce_compact,slice_cycles_at_four_multipliers,64834
 moguer_sce_compact,synth_cells,50283
 moguer_sce_compact,timed_endpoints,57311
 moguer_sce_compact,wire_length_um,1.02665e+06
+moguer_sce_lowpower,bench_eval_latency,20
+moguer_sce_lowpower,bench_multipliers,4
+moguer_sce_lowpower,bench_slice_cycles,64834
+moguer_sce_lowpower,cell_area_um2,9060.86
+moguer_sce_lowpower,core_area_um2,74915.9
+moguer_sce_lowpower,die_area_um2,78137.5
+moguer_sce_lowpower,excepted_endpoints,390
+moguer_sce_lowpower,exceptions,14
+moguer_sce_lowpower,hold_slack_ns,0.016045
+moguer_sce_lowpower,max_delays_ns,15.943
+moguer_sce_lowpower,period_ns,0.943
+moguer_sce_lowpower,power_mw,105.106
+moguer_sce_lowpower,setup_slack_ns,0.055598
+moguer_sce_lowpower,slice_cycles_at_four_multipliers,64834
+moguer_sce_lowpower,synth_cells,50378
+moguer_sce_lowpower,timed_endpoints,57380
+moguer_sce_lowpower,wire_length_um,933367
 moguer_sce_rev2,bench_eval_latency,20
 moguer_sce_rev2,bench_multipliers,4
 moguer_sce_rev2,bench_slice_cycles,64834
