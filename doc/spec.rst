@@ -1058,7 +1058,9 @@ revision 2's in every cycle.
 * Power (estimate, from the typical views): the macros' clock energy
   falls from 63.94 mW to about 1.83 mW and the gates take about 0.1 mW,
   so the workload is expected to draw about 105.5 mW at TT, 37% less
-  than revision 2 and about 4.5 mW inside the goal. The 69 mW
+  than revision 2 and about 4.5 mW inside the goal. The sign-off run
+  measured 105.11 mW, of it 1.84 mW of macro clock energy and 0.03 mW in
+  the gates (Moguer-SCE runs, run rel-1.6lp). The 69 mW
   assumed for the macros and their 2.96 mW of leakage stay. The
   standard cells' parts are expected about 0.4 mW under revision 2's:
   the 23 macro clock buffers (about 0.5 mW) go and 23 gates come, whose
@@ -1071,7 +1073,7 @@ revision 2's in every cycle.
   estimate above.
 * Static IR drop (estimate): the grid carries less power in the row and
   the same in the band, so each rail's drop is expected no higher than
-  revision 2's 1.23% and 0.97%.
+  revision 2's 1.23% and 0.97%. The sign-off run measured 1.03% and 0.64%.
 * Cells: 23 gates in place of 23 clock buffers, and a few hold buffers
   if the later macro clock needs them. The chip enables gain a load each.
 * Latency 20 cycles and 64,834 cycles a slice on the workload, as in
