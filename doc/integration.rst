@@ -876,7 +876,7 @@ Setup, func TT, FF          +175.1,          +170.7,          rel-1.6lp sign-off
                             +229.6 ps        +226.5 ps
 Setup, shift SS             +4.71 ns         +4.18 ns         rel-1.6lp sign-off
 Hold, func SS, TT           +32.9, +24.8 ps  +41.5, +26.1 ps  rel-1.6lp sign-off
-Hold at FF                  +16.1 ps         +16.1 ps         rel-1.6lp sign-off
+Hold at FF                  +16.1 ps         +16.0 ps         rel-1.6lp sign-off
 Port-register skew, clk, SS 23.6 ps          20.8 ps          rel-1.6lp sign-off
 Clock slew at TT            37.5 ps          39.3 ps          rel-1.6lp sign-off
 Power, workload at TT       167.97 mW        105.11 mW        rel-1.6lp sign-off
@@ -896,7 +896,7 @@ The saving rests on the fakeram views, which charge clock energy on
 every edge whatever ce_in is. A compiled SRAM stops its own internal
 clock while deselected, so with real macros the saving is each macro's
 deselect clock power from its datasheet, which may be far smaller than
-here, and the figure of 105 mW is an estimate. Hold at FF keeps 16.1 ps,
+here, and the figure of 105 mW is an estimate. Hold at FF keeps 16.0 ps,
 so section 3.2 holds unchanged. The worst drop of each rail now lies in
 the band over the weight buffer, where the datapath clock's leaves are,
 since the macros' clock power has gone. Every clock pin of the tree, each gate's

@@ -144,7 +144,7 @@ failed it). Its figures:
 Figure                      lp-04, sign-off
 =========================== ==========================================
 Setup, func SS, TT, FF      +55.6, +170.7, +226.5 ps
-Hold, func SS, TT, FF       +41.5, +26.1, +16.1 ps
+Hold, func SS, TT, FF       +41.5, +26.1, +16.0 ps
 Setup, shift SS             +4.18 ns
 Port-register skew, clk     20.8 ps at SS (limit 47.2)
 Clock skew, latency at SS   35.7 ps, 375 ps
@@ -164,7 +164,7 @@ Mutant survivors            3, all of them revision 2's (the cycle
 =========================== ==========================================
 
 The macros' clock energy, 1.84 mW over the 63.53 us run at 2.69 pJ a
-cycle, is 43,552 rising edges, against the 43,147 accesses that the
+cycle, is 43,547 rising edges, against the 43,147 accesses that the
 bench counts at the chip enables (Moguer-SCE specification, section
 10.1), so the power run sees the gated clocks as they toggle. Revision
 2's 63.94 mW is 1,510,234 edges against 1,509,950 counted.

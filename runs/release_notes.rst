@@ -581,7 +581,7 @@ Die                            625.05 x 125.01 um          625.05 x 125.01 um
 Macros                         23                          23, each behind its gate
 Setup, func SS, TT, FF         +66.9, +175.1, +229.6 ps    +55.6, +170.7, +226.5 ps
 Setup, shift SS                +4.71 ns                    +4.18 ns
-Hold, func SS, TT, FF          +32.9, +24.8, +16.1 ps      +41.5, +26.1, +16.1 ps
+Hold, func SS, TT, FF          +32.9, +24.8, +16.1 ps      +41.5, +26.1, +16.0 ps
 Worst enable at a gate, SS     --                          +141.8 ps (flow)
 Port-register skew, clk, SS    23.6 ps                     20.8 ps
 Clock skew, latency at SS      41.3 ps, 432 ps             35.7 ps, 375 ps
@@ -611,6 +611,17 @@ fakeram views, which charge clock energy on every edge; compiled SRAMs
 stop their own clocks while deselected, so on real macros the saving is
 their deselect clock power (Moguer-SCE integration datasheet, section
 11.3).
+
+The table of ``make lowpower-compare``, runs/lowpower_compare.rst, sets
+the derivative beside revision 2 at 943 ps with every figure by corner
+and mode, the power's parts (the macros' flat, clock, leakage and pin
+parts, the gates, and the standard cells' clock network, sequential,
+combinational and leakage parts) and the macro clock edges that the
+clock energy implies against those that the bench counts: 43,547
+against 43,147 in the derivative, 1,510,234 against 1,509,950 in
+revision 2. It was written by its script from the release checkout's
+sign-off reports of moguer_sce_rev2 and moguer_sce_lowpower (their
+``signoff run --release`` runs), list reports and finish figures.
 
 The same checkout had rebuilt the six earlier configurations with
 ``make synth gds handoff`` under each one's GRADE, ECO or VARIANT, the
