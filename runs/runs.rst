@@ -82,5 +82,5 @@ lp-02     GDS, low-pw.  +50.8 0   +16.1 0        0   --    --         lowpower_0
 lp-03     GDS, low-pw.  +50.5 0   +16.1 0        0   --    --         lowpower_01.rst
 lp-04     GDS, low-pw.  +55.3 0   +16.0 0        0   61405 40,761     lowpower_01.rst
 rel-1.6lp release, l-p  +55.6 0   +16.0 0        0   61405 40,761     release_notes.rst
-releases 1.0 to 1.6     --    --  --    --       --  --    --         release_notes.rst
+releases  1.0 to 1.6    --    --  --    --       --  --    --         release_notes.rst
 ========= ============= ===== === ===== ======== === ===== ========== ========================
