@@ -633,4 +633,26 @@ folders of earlier releases had been removed before, and the disk kept
 over 60 GB free. The checkout is then brought to the release commit,
 which adds the derivative's rows of runs/signoff.csv and the documents,
 for ``signoff run --release`` on each of the seven configurations, one
-after the other.
+after the other. The table gives each verdict.
+
+=========================== ============================================================
+Configuration (NAME)        Verdict of ``signoff run signoff/NAME.toml --release``
+=========================== ============================================================
+moguer_sce_lowpower         SIGNOFF PASS moguer_sce_lowpower: 31 passed; not applicable:
+                            frozen, antenna, levels
+moguer_sce_rev2             SIGNOFF PASS moguer_sce_rev2: 32 passed; not applicable:
+                            antenna, levels
+moguer_sce_wide             SIGNOFF PASS moguer_sce_wide: 31 passed; not applicable:
+                            frozen, antenna, levels
+moguer_sce_compact          SIGNOFF PASS moguer_sce_compact: 31 passed; not applicable:
+                            frozen, antenna, levels
+moguer_sce_1g2_rev2         SIGNOFF PASS moguer_sce_1g2_rev2: 32 passed; not applicable:
+                            antenna, levels
+moguer_sce                  SIGNOFF PASS moguer_sce: 31 passed; not applicable: frozen,
+                            antenna, levels
+moguer_sce_1g2              SIGNOFF PASS moguer_sce_1g2: 31 passed; not applicable:
+                            frozen, antenna, levels
+=========================== ============================================================
+
+The derivative's release run compared its record, 19 of 19 figures within
+2 % of runs/signoff.csv.
