@@ -23,7 +23,10 @@ endif
 # Functional ECO. ECO=rev2 patches the grade's finished layout for revision
 # 2 in a build folder of its own (build/rev2, build/1g2/rev2), from the RTL
 # and testbench patches in eco/rev2; flow/func_eco.mk holds its stages.
-ECOS         := rev2
+# ECO=rev3 patches revision 2's finished layout of the grade (build/rev3,
+# build/1g2/rev3), or a derivative's (build/VARIANT/rev3), for revision 3,
+# whose sources carry revision 2's patches and then its own.
+ECOS         := rev2 rev3
 ECO          ?=
 ifneq ($(ECO),)
 ifeq ($(filter $(ECO),$(ECOS)),)
@@ -36,16 +39,16 @@ endif
 # each fold buffer on four 256x256 macros in the block's outline, in
 # build/wide; VARIANT=lowpower puts a clock gate in front of every macro,
 # in the block's outline, in build/lowpower. Each one's settings by stage
-# are in flow/variant_NAME.mk. A derivative takes no grade and no
-# functional ECO.
+# are in flow/variant_NAME.mk. A derivative takes no grade, and of the
+# functional ECOs only those of the revisions after the one it carries.
 VARIANTS     := compact wide lowpower
 VARIANT      ?=
 ifneq ($(VARIANT),)
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT=$(VARIANT) is not a derivative of this block; the derivatives are: $(VARIANTS))
 endif
-ifneq ($(GRADE)$(ECO),)
-$(error VARIANT=$(VARIANT) takes neither GRADE nor ECO)
+ifneq ($(GRADE),)
+$(error VARIANT=$(VARIANT) takes no GRADE)
 endif
 endif
 # The revision whose patched sources a build reads: a functional ECO's own,
@@ -53,7 +56,20 @@ endif
 SOURCES_OF_compact  := rev2
 SOURCES_OF_wide     := rev2
 SOURCES_OF_lowpower := rev2
-SOURCE_REVISION     := $(if $(VARIANT),$(SOURCES_OF_$(VARIANT)),$(ECO))
+ECOS_OF_VARIANT     := rev3
+ifneq ($(VARIANT),)
+ifneq ($(ECO),)
+ifeq ($(filter $(ECO),$(ECOS_OF_VARIANT)),)
+$(error VARIANT=$(VARIANT) carries $(SOURCES_OF_$(VARIANT)); its functional ECOs are: $(ECOS_OF_VARIANT))
+endif
+endif
+endif
+SOURCE_REVISION     := $(if $(ECO),$(ECO),$(SOURCES_OF_$(VARIANT)))
+# The revisions whose patches make a revision's sources, in order, and the
+# revision whose finished layout its functional ECO patches on a grade
+REVISION_CHAIN_rev2 := rev2
+REVISION_CHAIN_rev3 := rev2 rev3
+ECO_AFTER_rev3      := rev2
 
 BASE_BUILD   := build$(if $(GRADE),/$(GRADE))$(if $(VARIANT),/$(VARIANT))
 BUILD        := $(BASE_BUILD)$(if $(ECO),/$(ECO))
@@ -65,7 +81,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # The design description: design.json, or the revision's, which names the
 # patched sources in the build folder
-DESIGN       := design$(if $(VARIANT),_$(VARIANT),$(if $(ECO),$(if $(GRADE),_$(GRADE))_$(ECO))).json
+DESIGN       := design$(if $(GRADE),_$(GRADE))$(if $(VARIANT),_$(VARIANT))$(if $(ECO),_$(ECO)).json
 design_field = $(shell echo 'package require json; puts [join [dict get [json::json2dict [read [open $(DESIGN)]]] $(1)]]' | tclsh)
 RTL_FILES    := $(call design_field,files)
 RTL_INCLUDES := $(call design_field,inc)
@@ -73,7 +89,7 @@ MACROS       := $(call design_field,macros)
 
 # The sign-off configuration of the grade; the sign-off command writes its
 # reports to build/signoff/NAME.
-SIGNOFF_NAME   = $(TOP)$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))$(if $(VARIANT),_$(VARIANT))
+SIGNOFF_NAME   = $(TOP)$(if $(GRADE),_$(GRADE))$(if $(VARIANT),_$(VARIANT))$(if $(ECO),_$(ECO))
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 
 SDC_FILES     = $(SYNTH_SDC) constraints/func_mode.sdc constraints/shift.sdc constraints/common.sdc
@@ -138,18 +154,20 @@ test-grade-design:
 # written by scripts/eco_design.py and committed; the check fails on any
 # drift, and its test on a planted copy that names the released bench.
 ECO_TESTS_rev2 :=
+ECO_TESTS_rev3 := +test=first_access
 ECO_DESIGN      = python3 scripts/eco_design.py
+eco_tests_of    = $(foreach revision,$(REVISION_CHAIN_$(1)),$(ECO_TESTS_$(revision)))
 eco_design_of   = design$(if $(2),_$(2))_$(1).json
 eco_base_of     = design$(if $(2),_$(2)).json
 eco_design_args = --design $(call eco_base_of,$(1),$(2)) --sources build$(if $(2),/$(2))/$(1)/src \
-                  $(addprefix --test ,$(ECO_TESTS_$(1))) --out $(call eco_design_of,$(1),$(2))
+                  $(addprefix --test ,$(call eco_tests_of,$(1))) --out $(call eco_design_of,$(1),$(2))
 
 # A derivative's design description is that of the revision that it
 # carries, with the sources patched in its own build folder.
-variant_design_args = --design design.json --sources build/$(1)/src \
-                      $(addprefix --test ,$(ECO_TESTS_$(SOURCES_OF_$(1)))) \
+variant_design_args = --design design.json --sources build/$(1)$(if $(2),/$(2))/src \
+                      $(addprefix --test ,$(call eco_tests_of,$(or $(2),$(SOURCES_OF_$(1))))) \
                       $(addprefix --add-file ,$(VARIANT_FILES_$(1))) $(addprefix --add-macro ,$(VARIANT_MACROS_$(1))) \
-                      --out design_$(1).json
+                      --out design_$(1)$(if $(2),_$(2)).json
 
 # Modules that a derivative adds to the revision's sources, and its macros
 VARIANT_FILES_wide     := rtl/sce_sram_256x256.sv
@@ -159,11 +177,11 @@ VARIANT_FILES_lowpower := rtl/sce_macro_clock_gate.sv
 .PHONY: eco-design check-eco-design test-eco-design
 eco-design:
 	@$(foreach eco,$(ECOS),$(foreach grade,_ $(GRADES),$(ECO_DESIGN) $(call eco_design_args,$(eco),$(filter-out _,$(grade))) &&)) true
-	@$(foreach variant,$(VARIANTS),$(ECO_DESIGN) $(call variant_design_args,$(variant)) &&) true
+	@$(foreach variant,$(VARIANTS),$(foreach eco,_ $(ECOS_OF_VARIANT),$(ECO_DESIGN) $(call variant_design_args,$(variant),$(filter-out _,$(eco))) &&)) true
 
 check-eco-design:
 	@$(foreach eco,$(ECOS),$(foreach grade,_ $(GRADES),$(ECO_DESIGN) $(call eco_design_args,$(eco),$(filter-out _,$(grade))) --check &&)) true
-	@$(foreach variant,$(VARIANTS),$(ECO_DESIGN) $(call variant_design_args,$(variant)) --check &&) true
+	@$(foreach variant,$(VARIANTS),$(foreach eco,_ $(ECOS_OF_VARIANT),$(ECO_DESIGN) $(call variant_design_args,$(variant),$(filter-out _,$(eco))) --check &&)) true
 
 test-eco-design:
 	@mkdir -p build/checks/eco_design
@@ -183,7 +201,7 @@ test-eco-design:
 # A derivative's own modules in variant/NAME/rtl then replace or join the
 # revision's, and its patch in variant/NAME is applied last.
 ECO_SOURCES  = $(BUILD)/src
-ECO_PATCHES  = eco/$(SOURCE_REVISION)/rtl.patch eco/$(SOURCE_REVISION)/tb.patch
+ECO_PATCHES  = $(foreach revision,$(REVISION_CHAIN_$(SOURCE_REVISION)),eco/$(revision)/rtl.patch eco/$(revision)/tb.patch)
 VARIANT_RTL  = $(if $(VARIANT),$(sort $(wildcard variant/$(VARIANT)/rtl/*.sv)))
 VARIANT_PATCHES = $(if $(VARIANT),$(wildcard variant/$(VARIANT)/rtl.patch))
 
@@ -371,8 +389,9 @@ test-reset-x:
 # ----------------------------------------------------------------------------
 
 # Every run of the design description's bench, which must pass. With a
-# revision, bench-released runs its bench on the released RTL, where each
-# run must fail on the checks that the revision added.
+# revision, bench-released runs its bench on the RTL that it replaces (the
+# released RTL for revision 2, revision 2's sources for revision 3), where
+# each run must fail on the checks that the revision added.
 RUN_BENCH = python3 scripts/run_bench.py --design $(DESIGN) --simulator $(SIMULATOR) --threads $(CHECK_THREADS) \
             --models $(if $(SOURCE_REVISION),$(ECO_SOURCES)/tb/models,tb/models) --kit-models $(KIT_MODELS)
 
@@ -380,9 +399,13 @@ RUN_BENCH = python3 scripts/run_bench.py --design $(DESIGN) --simulator $(SIMULA
 bench: $(if $(SOURCE_REVISION),$(ECO_SOURCES)/applied)
 	$(RUN_BENCH) --build $(CHECKS)/bench/own --report $(CHECKS)/bench/own.rpt
 
+REPLACED_SOURCES = $(if $(ECO_AFTER_$(ECO)),$(BASE_BUILD)$(if $(VARIANT),,/$(ECO_AFTER_$(ECO)))/src)
+REPLACED_RTL     = $(if $(REPLACED_SOURCES),$(REPLACED_SOURCES)/rtl,rtl)
+
 bench-released: $(if $(ECO),$(ECO_SOURCES)/applied)
-	$(if $(ECO),,@echo "bench-released: set ECO to run a revision's bench on the released RTL"; exit 1)
-	$(RUN_BENCH) --rtl-dir rtl --expect-fail --build $(CHECKS)/bench/released --report $(CHECKS)/bench/released.rpt
+	$(if $(ECO),,@echo "bench-released: set ECO to run a revision's bench on the RTL that it replaces"; exit 1)
+	$(if $(REPLACED_SOURCES),@$(MAKE) --no-print-directory ECO=$(if $(VARIANT),,$(ECO_AFTER_$(ECO))) eco-sources > /dev/null)
+	$(RUN_BENCH) --rtl-dir $(REPLACED_RTL) --expect-fail --build $(CHECKS)/bench/released --report $(CHECKS)/bench/released.rpt
 
 # ----------------------------------------------------------------------------
 # Derivatives against revision 2
@@ -526,19 +549,21 @@ handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.spef
 # views/ECO or views/GRADE_ECO; its abstract must equal release 1.1's, which
 # its sign-off compares, so none is copied. A derivative has an outline and
 # pins of its own, and commits its abstract too, in views/VARIANT.
-VIEW_VARIANT    = $(subst $(space),_,$(strip $(GRADE) $(ECO) $(VARIANT)))
+VIEW_VARIANT    = $(subst $(space),_,$(strip $(GRADE) $(VARIANT) $(ECO)))
 COMMITTED_VIEWS = views$(if $(VIEW_VARIANT),/$(VIEW_VARIANT))
 
 release-views: handoff
 	@mkdir -p $(COMMITTED_VIEWS)
-	cp $(if $(VIEW_VARIANT),$(if $(VARIANT),$(VIEW_DIR)/moguer_sce.lef),$(VIEW_DIR)/moguer_sce.lef) \
+	cp $(if $(VIEW_VARIANT),$(if $(VARIANT),$(if $(ECO),,$(VIEW_DIR)/moguer_sce.lef)),$(VIEW_DIR)/moguer_sce.lef) \
 	  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/moguer_sce_$(corner).lib) $(COMMITTED_VIEWS)/
 
 # A derivative that takes the block's place in the strip keeps release 1.1's
 # abstract pins, supplies and outline, while its obstructions follow its own
-# layout. The comparison must fail on a pin moved by one track.
-LEF_PINS_REFERENCE = views/$(TOP).lef
+# layout, and revision 3 keeps the pins of the layout that it patches. The
+# comparison must fail on a pin moved by one track.
+LEF_PINS_REFERENCE = views/$(if $(filter compact,$(VARIANT)),compact/)$(TOP).lef
 LEF_PINS_KEPT      = wide lowpower
+LEF_PINS_ECOS      = rev3
 
 .PHONY: check-lef-pins test-lef-pins
 check-lef-pins:
@@ -629,7 +654,7 @@ signoff: synth gds handoff
 	 $(MAKE) --no-print-directory check-reset-x RESET_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	 $(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(FLOW_DIR)/final.def || status=1; \
 	 $(MAKE) --no-print-directory check-views || status=1; \
-	 $(if $(filter $(VARIANT),$(LEF_PINS_KEPT)),$(MAKE) --no-print-directory check-lef-pins || status=1;) \
+	 $(if $(filter $(VARIANT),$(LEF_PINS_KEPT))$(filter $(ECO),$(LEF_PINS_ECOS)),$(MAKE) --no-print-directory check-lef-pins || status=1;) \
 	 $(if $(filter $(VARIANT),$(CLOCK_SLEW_CHECKED)),$(MAKE) --no-print-directory check-clock-slew test-clock-slew || status=1;) \
 	 exit $$status
 

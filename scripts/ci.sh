@@ -95,6 +95,15 @@ eco_chain() {
 eco_chain > "$log_dir/eco_chain.out" 2>&1 &
 eco_job=$!
 
+# Revision 3's bench likewise: it passes on revision 3's RTL and fails in
+# every run on revision 2's.
+rev3_chain() {
+  step rev3_bench          make ECO=rev3 bench
+  step rev3_bench_released make ECO=rev3 bench-released
+}
+rev3_chain > "$log_dir/rev3_chain.out" 2>&1 &
+rev3_job=$!
+
 # The compact derivative, laid out anew from revision 2's RTL: synthesis,
 # placement, the floorplan check with its own targets and its bad cases,
 # and its sign-off configuration's early checks, in build/compact.
@@ -154,6 +163,17 @@ wait $eco_job
 cat "$log_dir/eco_chain.out"
 for name in eco_design eco_bench eco_bench_released; do
   if grep -q "^PASS  $name " "$log_dir/eco_chain.out"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+done
+
+wait $rev3_job
+cat "$log_dir/rev3_chain.out"
+for name in rev3_bench rev3_bench_released; do
+  if grep -q "^PASS  $name " "$log_dir/rev3_chain.out"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
