@@ -2,11 +2,14 @@
 # func_eco.mk  Functional ECO stages on a released layout
 # ----------------------------------------------------------------------------
 
-# The start is the grade's finished layout as make rebuilds it. The patch
-# stage edits it and routes the touched nets, the repair stage is the
-# flow's ECO stage on the extraction of the patched layout, and the finish
-# stage fills it again and writes the final views.
-export ECO_START             = $(BASE_BUILD)/flow/final.odb
+# The start is the finished layout that the revision patches, as make
+# rebuilds it: the grade's for revision 2, and for revision 3 revision 2's
+# on the grade or the derivative's own. The patch stage edits it and routes
+# the touched nets, the repair stage is the flow's ECO stage on the
+# extraction of the patched layout, and the finish stage fills it again
+# and writes the final views.
+START_ECO                    = $(if $(VARIANT),,$(ECO_AFTER_$(ECO)))
+export ECO_START             = $(BASE_BUILD)$(if $(START_ECO),/$(START_ECO))/flow/final.odb
 export ECO_PATCH             = eco/$(ECO)/layout.tcl
 
 # The repair keeps to what the patch touched. The released layout holds at
@@ -20,7 +23,7 @@ export ECO_CLOCK_ROUNDS      = 0
 PATCH_SETTINGS     = ECO_PATCH CLOCK_TRUNK_LAYERS SCAN_CHAINS SCAN_IN SCAN_OUT
 
 $(ECO_START): FORCE
-	@$(MAKE) --no-print-directory ECO= $@
+	@$(MAKE) --no-print-directory ECO=$(START_ECO) $@
 
 $(eval $(call flow_stage,12_eco_patch,func_eco,$(ECO_START) $(ECO_PATCH) $(SCENE_INPUTS),$(SCENE_SETTINGS) $(PATCH_SETTINGS),))
 $(eval $(call extract_stage,12_eco_patch))
@@ -35,9 +38,11 @@ $(eval $(call extract_stage,14_eco_finish))
 
 # The patch's cells (green) and their nets (yellow) in the north-west corner
 # of the core, where the APB registers and the latency count lie
-ECO_PICTURE        = doc/layout_$(subst $(space),_,$(strip $(GRADE) $(ECO))).png
+ECO_PICTURE        = doc/layout_$(subst $(space),_,$(strip $(GRADE) $(VARIANT) $(ECO))).png
 ECO_PICTURE_AREA   = 0 87 30 105
-ECO_PICTURE_CELLS  = eco_$(ECO)_* *settle*
+ECO_PICTURE_CELLS  = eco_$(ECO)_* $(ECO_NEW_REGISTERS_$(ECO))
+ECO_NEW_REGISTERS_rev2 = *settle*
+ECO_NEW_REGISTERS_rev3 = *release_wait*
 
 .PHONY: eco-picture
 eco-picture: $(ECO_PICTURE)
