@@ -154,7 +154,7 @@ test-grade-design:
 # written by scripts/eco_design.py and committed; the check fails on any
 # drift, and its test on a planted copy that names the released bench.
 ECO_TESTS_rev2 :=
-ECO_TESTS_rev3 := +test=first_access
+ECO_TESTS_rev3 :=
 ECO_DESIGN      = python3 scripts/eco_design.py
 eco_tests_of    = $(foreach revision,$(REVISION_CHAIN_$(1)),$(ECO_TESTS_$(revision)))
 eco_design_of   = design$(if $(2),_$(2))_$(1).json

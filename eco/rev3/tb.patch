@@ -372,7 +372,21 @@
        "apb_slice":  limit_us = 150;
        "apb_load":   limit_us = 150;
        default:      limit_us = 100;
-@@ -2499,6 +2764,7 @@
+@@ -2488,7 +2753,12 @@
+       "values":     Bench::test_values();
+       "stalls":     Bench::test_stalls();
+       "loadlock":   Bench::test_loadlock();
+-      "core_reset": Bench::test_core_reset();
++      "core_reset": begin
++        Bench::test_core_reset();
++
++        // accesses at the end of a core reset, at every phase of pclk
++        Bench::test_first_access();
++      end
+       "apb_reset":  begin
+         Bench::test_apb_reset();
+ 
+@@ -2499,6 +2769,7 @@
        "resets":     Bench::test_resets();
        "status":     Bench::test_status();
        "challenge":  Bench::test_challenge();
