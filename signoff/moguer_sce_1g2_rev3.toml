@@ -28,7 +28,7 @@ gds   = "build/1g2/rev3/flow/final.gds"
 # the whole layout for the patch and placed again, and returns cell for cell
 # except next to the new cells; the placement item counts no fill.
 [frozen]
-start  = "build/1g2/rev3/flow/final.def"
+start  = "build/1g2/rev2/flow/final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_cmd_handshake.release_wait[0]$_SDFF_PP0_", "u_cmd_handshake.release_wait[1]$_SDFF_PP0_",
           "u_cmd_handshake.release_wait[2]$_SDFF_PP0_"]
