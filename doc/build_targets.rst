@@ -39,10 +39,11 @@ Target                               Result
 ``make eco-compare``                 runs/revision_2_compare.rst from all four sign-off runs
 ``make bench``                       Every bench run in the simulator (the revision's with ECO)
 ``make ECO=rev2 bench-released``     The revision's bench on the released RTL: every run must fail
-``make eco-design``                  Writes design_rev2.json, design_1g2_rev2.json,
-                                     design_compact.json, design_wide.json and
-                                     design_lowpower.json;
-                                     ``check-eco-design`` compares them
+``make ECO=rev3 bench-released``     Revision 3's bench on revision 2's RTL: every run must fail
+``make eco-design``                  Writes the design descriptions of both revisions at
+                                     both grades and of each derivative at revision 2
+                                     and 3 (design_rev3.json, design_compact_rev3.json,
+                                     ...); ``check-eco-design`` compares them
 ``make compact-compare``             runs/compact_compare.rst from revision 2's and the
                                      compact's sign-off runs
 ``make VARIANT=compact outline``     Writes flow/outline_compact.mk at 60 %
@@ -66,7 +67,10 @@ Target                               Result
 ``make lowpower-compare``            runs/lowpower_compare.rst from revision 2's and
                                      the low-power derivative's sign-off runs
 ``scripts/congestion_map.py``        Overflow of a global route by region, and its map
-``make ECO=rev2 eco-picture``        doc/layout_rev2.png, the patch's cells and nets
+``make ECO=rev2 eco-picture``        doc/layout_rev2.png, the patch's cells and nets;
+                                     with ECO=rev3, doc/layout_rev3.png
+``make ECO=rev3 check-lef-pins``     The revision's abstract pins against those of the
+                                     layout that it patches
 ``tb/unit/run.sh``                   Unit benches
 ``python3 model/gen_cases.py``       Regenerates tests/cases
 ==================================== ===============================================

@@ -29,7 +29,8 @@ no run. Sections 1 to 6 describe release 1.1 at 943 ps; section 7
 describes the 1.2 GHz speed grade, which shares its abstract, and
 section 8 revision 2 (release 1.3) of both, section 9 the compact
 derivative (release 1.4), section 10 the wide-memory derivative (release
-1.5) and section 11 the low-power derivative (release 1.6).
+1.5), section 11 the low-power derivative (release 1.6) and section 12
+revision 3 (release 1.7) of all five.
 
 1 Placement
 ===========
@@ -174,7 +175,11 @@ Either reset may be asserted alone, at any time, and they need no order.
 At power-up both are held low together for at least 30 ns with both
 clocks running, and may then be released in either order. An APB access
 in the first cycle after a reset ends is served once the synchronizer has
-released its domain.
+released its domain. A command or snapshot read set up in the first pclk
+cycle after rst_n alone rises is served in revision 3, which holds it for
+up to three pclk periods until the APB domain's copy of the core reset
+clears. Revision 2 and releases 1.1 and 1.2 can refuse it with
+CORE_RESET (Moguer-SCE interface, sections 8 and 9).
 
 2.3 Modes
 ---------
@@ -904,3 +909,92 @@ and macro's included, stays within 60 ps at every corner in both modes
 (the project's clock slew check: 51.5 ps worst at SS, at the datapath
 gate).
 
+
+12 Revision 3
+=============
+
+12.1 What changed at the handshake
+----------------------------------
+
+Revision 3, released as 1.7, changes two things that firmware can see,
+in both grades and in the three derivatives (Moguer-SCE interface,
+sections 6, 8 and 9):
+
+- ID[7:0] is the revision, 0x03. ID reads 0x5CE00403 at four
+  multipliers, against 0x5CE00402 in revision 2 and in the derivatives
+  of releases 1.4 to 1.6.
+- A command or snapshot read set up in the first pclk cycle after rst_n
+  alone rises is served. The slave holds such an access, with apb_pready
+  low, for up to three pclk periods until the APB domain's copy of the
+  core's reset clears, and the core then decides it. An access set up
+  while the core is in reset is refused with CORE_RESET after those
+  three periods, and one set up within the two pclk periods before
+  rst_n rises may be either refused or served.
+
+Everything else at the ports is unchanged: the pin plans, the port
+budgets, the transfers and the scan chains' ports.
+
+12.2 The ECO
+------------
+
+Each configuration's revision 3 is its own routed layout, revision 2's
+at both grades and each derivative's, with one patch. At both grades it
+adds 20 cells: three scan flops (release_wait[2:0], SDFHx1, LVT) and 17
+gates beside the handshake registers in the north-west corner of the
+core, within 3.9 um of the registers they serve, and one gate at the ID
+bit of the read data. On the derivatives it adds eight more gates, which
+detect a read of ID as revision 2's ECO does at the grades; in the
+compact's denser corner the farthest new cell stands 11.1 um from its
+register. No start cell moved, and the clock tree's cells are
+unchanged; the three flops are three more sinks of the pclk tree and
+join three of the shortest scan chains, so revision 3 at both grades and
+the compact and low-power derivatives hold 1,267 or 1,268 flops a chain
+and the wide-memory derivative 1,298 or 1,299 (Moguer-SCE runs, runs
+r3-01 to r3-05).
+
+12.3 Views
+----------
+
+Each abstract is unchanged: the LEF that ``make ... ECO=rev3 handoff``
+writes equals the committed abstract of the layout that the patch starts
+from byte for byte (views/moguer_sce.lef at both grades and for the
+wide-memory and low-power derivatives, views/compact for the compact),
+which each configuration's sign-off compares, so a chip floorplan for
+any earlier release takes revision 3 without a change. The timing views
+are the revision's own, in views/rev3, views/1g2_rev3,
+views/compact_rev3, views/wide_rev3 and views/lowpower_rev3.
+
+12.4 Figures
+------------
+
+The table gives the main figures of each configuration at revision 3,
+from its sign-off run (runs r3-01 to r3-05; Moguer-SCE runs). Timing is
+the sign-off command's at the corner named, and hold at FF in shift is
+the lower figure of the two modes.
+
+========================== ================= ================= ================= ================= =================
+Figure                     Rev. 3, 943       Rev. 3, 833       Compact           Wide              Low-power
+                           (r3-01)           (r3-02)           (r3-03)           (r3-04)           (r3-05)
+========================== ================= ================= ================= ================= =================
+Setup, func SS             +66.9 ps          +51.2 ps          +54.3 ps          +56.2 ps          +55.6 ps
+Setup, func TT, FF         +175.1, +229.6 ps +117.8, +142.8 ps +160.6, +211.5 ps +172.3, +226.3 ps +170.7, +226.5 ps
+Hold, func SS, TT          +32.9, +20.3 ps   +35.8, +21.2 ps   +39.1, +25.5 ps   +39.4, +25.1 ps   +41.5, +26.1 ps
+Hold, func FF              +11.9 ps          +12.4 ps          +15.2 ps          +16.1 ps          +16.0 ps
+Shift: setup SS, hold FF   +4.71 ns,         +4.21 ns,         +4.38 ns,         +4.30 ns,         +4.18 ns,
+                           +11.9 ps          +10.9 ps          +10.4 ps          +13.3 ps          +14.7 ps
+Port-register skew, clk    23.6 ps           26.1 ps           23.0 ps           17.5 ps           20.8 ps
+Power, workload at TT      167.98 mW         182.27 mW         168.84 mW         121.08 mW         105.11 mW
+Static IR drop             1.23 % VDD,       1.30 % VDD,       1.23 % VDD,       1.23 % VDD,       1.03 % VDD,
+                           0.97 % VSS        1.04 % VSS        0.90 % VSS        0.89 % VSS        0.64 % VSS
+SLVT share                 3.98 to 4.59 %    5.57 to 9.08 %    3.98 to 6.27 %    3.23 to 3.71 %    3.65 to 4.42 %
+Synthesized, placed        50,431, 63,298    52,160, 65,486    50,431, 62,209    51,339, 63,071    50,485, 61,434
+Cells added, moved         21, 0             20, 0             28, 0             28, 0             29, 0
+Nets rerouted              44                44                64                65                66
+========================== ================= ================= ================= ================= =================
+
+Against the same configurations at revision 2 (sections 8.4, 9.4, 10.3
+and 11.3), setup at SS is unchanged in every configuration and power
+within 0.01 mW. Hold at FF falls on the patch's new scan hops between the pclk
+and clk trees, to 10.4 ps at the least (the compact, in shift), which
+still leaves 4.4 to 6.4 ps after the 4 to 6 ps that flat chip timing
+takes off (section 3.2).

@@ -7,9 +7,9 @@ Moguer-SCE interface
 ================================
 
 This document gives what is seen at the ports and registers of moguer_sce,
-fully enough to verify the block from. It describes revision 2 of the
-block, released as 1.3; section 9 gives what releases 1.1 and 1.2 do
-differently. The arithmetic, the schedule and the budgets are in the
+fully enough to verify the block from. It describes revision 3 of the
+block, released as 1.7; section 9 gives what revision 2 (release 1.3) and
+releases 1.1 and 1.2 do differently. The arithmetic, the schedule and the budgets are in the
 Moguer-SCE specification.
 
 1 Ports
@@ -162,7 +162,7 @@ listed read as zero and are ignored on write.
 ======= ========= ====== =========== ==========================================
 Address Name      Access Reset       Content
 ======= ========= ====== =========== ==========================================
-0x000   ID        RO     0x5CE0MM02  [31:16] 0x5CE0, [15:8] multipliers MM, [7:0] revision
+0x000   ID        RO     0x5CE0MM03  [31:16] 0x5CE0, [15:8] multipliers MM, [7:0] revision
 0x004   COLUMNS   RW     0           [8:0] column count C of the next slice
 0x008   LOAD      WO     --          Command: [1:0] target, [26:16] beat count
 0x00C   START     WO     --          Command: any write starts a slice
@@ -173,8 +173,8 @@ Address Name      Access Reset       Content
 0x020   VERDICT   RO     0           [2:0] verdict code of the last command
 ======= ========= ====== =========== ==========================================
 
-With four multipliers ID reads 0x5CE00402. The revision field is 0x02 in
-revision 2 and 0x01 in releases 1.1 and 1.2.
+With four multipliers ID reads 0x5CE00403. The revision field is 0x03 in
+revision 3, 0x02 in revision 2 and 0x01 in releases 1.1 and 1.2.
 
 STATUS gathers single-bit state. Bits 0 to 7 are the core's state passed
 through two-flop synchronizers, so they lag it by up to three pclk periods
@@ -291,10 +291,50 @@ reads 0x07A. A host can read STATUS first to learn whether a command that
 was pending when presetn fell has been carried out.
 
 An access in the first cycle after a core reset ends is served once the
-synchronizer has released the domain.
+synchronizer has released the domain. The APB domain sees the core's reset
+through a synchronizer of its own, whose copy lags the core by up to three
+pclk periods. In revision 3 a command or snapshot read that meets that copy
+still high waits for it with apb_pready low, for up to three pclk periods,
+and then goes to the core, which decides it. It is refused with CORE_RESET,
+or ends with apb_pslverr high, only if the copy is still high after the
+third. A command or snapshot read set up in the first pclk cycle after
+rst_n rises, or later, is therefore served, and one set up within the two
+pclk periods before rst_n rises may be served too. In releases 1.1 and 1.2
+and in revision 2 such an access is answered at once from the copy, so one
+set up in the first pclk cycle after rst_n rises can be refused with
+CORE_RESET.
 
 9 Revisions
 ===========
+
+Revision 3 (release 1.7) is revision 2 with one change at the command
+handshake, made as a functional ECO on revision 2's layout of each grade
+and on the layout of each derivative. The ports, the pin plans and the
+abstracts are unchanged. The table gives each difference from the earlier
+revisions and the bench runs that tell them apart, named by their
+plusargs.
+
+=============================== ============================== ============================== ==========================
+Behaviour                       Revision 3 (release 1.7)       Revision 2, releases 1.1 and   Bench runs
+                                                               1.2
+=============================== ============================== ============================== ==========================
+ID[7:0]                         0x03 (ID 0x5CE00403 at four    0x02 in revision 2, 0x01 in    every run
+                                multipliers)                   releases 1.1 and 1.2
+Command or snapshot read set up Served: it waits up to three   Answered at once from the      test=first_access,
+in the first pclk cycle after   pclk periods for the APB       copy: a command can be         test=core_reset
+rst_n rises, presetn high       domain's copy of the core's    refused with CORE_RESET and a
+                                reset to clear, and the core   snapshot read can end with
+                                then decides it (section 8)    apb_pslverr high and read zero
+Command set up in the two pclk  Refused with CORE_RESET, or    Refused with CORE_RESET        test=first_access
+periods before rst_n rises      served as above
+Command or snapshot read set up Refused with CORE_RESET, or    Refused with CORE_RESET, or    test=first_access,
+while the core is in reset      apb_pslverr high, after three  apb_pslverr high, as soon as   test=core_reset
+                                pclk periods of wait           the request is taken
+=============================== ============================== ============================== ==========================
+
+Every other register, port and transfer behaves alike in revision 3 and
+revision 2. Releases 1.1 and 1.2 answer an access after a core reset as
+revision 2 does, and stay as released.
 
 Revision 2 (release 1.3) is release 1.1 and the 1.2 GHz grade of release
 1.2 with three changes at the registers, made as a functional ECO on each
@@ -349,3 +389,11 @@ test the gates, so a chip test that covers the memories with a
 functional pass also covers them. The Moguer-SCE specification, section
 10, gives the gates, and the Moguer-SCE integration datasheet its views
 and figures.
+
+Each of the three derivatives also exists at revision 3 (release 1.7),
+made by revision 3's functional ECO on its layout: ID 0x5CE00403, and
+revision 3's answer to an access after a core reset. Its outline, pins,
+supply pins and abstract are the derivative's. The three new flops of the
+patch join three of the shortest scan chains, so revision 3 at either
+grade and the compact and low-power derivatives hold 1,267 or 1,268 flops
+a chain, and the wide-memory derivative 1,298 or 1,299.

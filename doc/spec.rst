@@ -286,6 +286,16 @@ acknowledge carries the verdict and the snapshot figures back the same
 way. Single-bit status crosses through two-flop synchronizers. Each domain's
 reset state is synchronized into the other.
 
+The APB side's copy of the core's reset lags the core by up to three pclk
+edges, two for its synchronizer and one for a first flop that may settle
+late. In revision 3 a request accepted while the copy is high waits in a
+three-stage shift register (release_wait) and is raised on the first edge
+that sees the copy low, or aborted with CORE_RESET on the third. By then
+the core has left reset and seen the request line low, so it takes the
+request and decides it from its own state. The slave sends one request a
+transfer and waits for its answer, so no second request arrives while one
+waits.
+
 5.3 Resets
 ----------
 

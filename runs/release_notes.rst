@@ -656,3 +656,65 @@ moguer_sce_1g2              SIGNOFF PASS moguer_sce_1g2: 31 passed; not applicab
 
 The derivative's release run compared its record, 19 of 19 figures within
 2 % of runs/signoff.csv.
+
+8 Release 1.7
+=============
+
+Release 1.7 is revision 3 of all five current configurations: revision
+2 at 943 ps and at 833 ps and the compact, wide-memory and low-power
+derivatives. Revision 3 serves a command or snapshot read set up in the
+first pclk cycle after rst_n alone rises, which every earlier
+configuration could refuse with CORE_RESET, and sets ID[7:0] to 0x03
+(Moguer-SCE interface, sections 8 and 9). eco/rev3 holds its RTL and
+bench patches, applied after revision 2's, and one layout patch, which
+``make ECO=rev3`` applies to revision 2's finished layout of the grade
+and ``make VARIANT=NAME ECO=rev3`` to the derivative's. Each gets its own
+sign-off configuration (signoff/moguer_sce_rev3.toml,
+moguer_sce_1g2_rev3.toml and moguer_sce_NAME_rev3.toml) with the locked
+limits of its start, a [frozen] table against its start and goals on the
+patch's size, and its timing views in views/rev3, views/1g2_rev3 and
+views/NAME_rev3. The released RTL and bench, eco/rev2 and the earlier
+configurations are unchanged, and the seven earlier configurations
+rebuilt their final DEFs bit for bit: 43e70cec20b7... (make),
+a76e490a05f4... (ECO=rev2), 1cde527cea92... (GRADE=1g2),
+ecee7ef2359f... (GRADE=1g2 ECO=rev2), 5d08dcf0f7fe... (VARIANT=compact),
+80a6e3853362... (VARIANT=wide) and a9bc12c606fd... (VARIANT=lowpower).
+
+The records of revision 3 were written by ``make ... ECO=rev3 signoff
+RECORD=1`` in the working checkout, whose build/ started empty, built by
+make from the commits of revision 3's sources, patch, configurations and
+views (runs r3-01 to r3-05, Moguer-SCE runs). They were not made on a
+separate clean checkout.
+
+Each configuration's sign-off ended in SIGNOFF PASS with 31 checks
+passed (not applicable: antenna, levels, record), and every own check
+passed: the list check on its four netlists (0 outside the list), scan
+shift through the eight chains of the final netlist, reset X on the RTL
+and the final netlist, the floorplan check, the view check (35 of 35
+items), the abstract pin comparison with its start's abstract, and on
+the low-power derivative the clock slew check at every corner (worst
+51.5 ps at SS, at the datapath gate). The table gives their figures.
+
+========================== ================= ================= ================= ================= =================
+Figure                     Rev. 3, 943       Rev. 3, 833       Compact           Wide              Low-power
+                           (r3-01)           (r3-02)           (r3-03)           (r3-04)           (r3-05)
+========================== ================= ================= ================= ================= =================
+Setup, func SS             +66.9 ps          +51.2 ps          +54.3 ps          +56.2 ps          +55.6 ps
+Setup, func TT, FF         +175.1, +229.6 ps +117.8, +142.8 ps +160.6, +211.5 ps +172.3, +226.3 ps +170.7, +226.5 ps
+Hold, func SS, TT          +32.9, +20.3 ps   +35.8, +21.2 ps   +39.1, +25.5 ps   +39.4, +25.1 ps   +41.5, +26.1 ps
+Hold, func FF              +11.9 ps          +12.4 ps          +15.2 ps          +16.1 ps          +16.0 ps
+Shift: setup SS, hold FF   +4.71 ns,         +4.21 ns,         +4.38 ns,         +4.30 ns,         +4.18 ns,
+                           +11.9 ps          +10.9 ps          +10.4 ps          +13.3 ps          +14.7 ps
+Port-register skew, clk    23.6 ps           26.1 ps           23.0 ps           17.5 ps           20.8 ps
+Power, workload at TT      167.98 mW         182.27 mW         168.84 mW         121.08 mW         105.11 mW
+Static IR drop             1.23 % VDD,       1.30 % VDD,       1.23 % VDD,       1.23 % VDD,       1.03 % VDD,
+                           0.97 % VSS        1.04 % VSS        0.90 % VSS        0.89 % VSS        0.64 % VSS
+SLVT share                 3.98 to 4.59 %    5.57 to 9.08 %    3.98 to 6.27 %    3.23 to 3.71 %    3.65 to 4.42 %
+Synthesized, placed        50,431, 63,298    52,160, 65,486    50,431, 62,209    51,339, 63,071    50,485, 61,434
+Cells added, moved         21, 0             20, 0             28, 0             28, 0             29, 0
+Nets rerouted              44                44                64                65                66
+========================== ================= ================= ================= ================= =================
+
+The mutant survivors are revision 2's four in every configuration, with
+the handshake's at line 250 of its patched RTL. Equivalence proved each
+final netlist equal to its revision 3 RTL.

@@ -44,8 +44,13 @@ command's. The lp- runs are the low-power derivative (``make
 VARIANT=lowpower``), revision 2 with a clock gate at every macro in the
 block's outline; they differ only at the clock tree, and their figures
 are the flow's finish report. rel-1.6lp, its release run, rebuilt lp-04
-from a clean checkout, and its figures are the sign-off command's. A
-record of each run with
+from a clean checkout, and its figures are the sign-off command's. The
+r3- runs are revision 3, one functional ECO on revision 2's layout of
+each grade (``make ECO=rev3``, with ``GRADE=1g2`` for r3-02) and on each
+derivative's layout (``make VARIANT=NAME ECO=rev3``, r3-03 to r3-05);
+their figures are the sign-off command's, from each configuration's
+``make ... signoff RECORD=1``, and hold is the lower of the two modes at
+FF. A record of each run with
 its cause and fix is in the file named in the last column. The last row
 is the release notes, which give each release with its commit, sign-off
 runs and main figures.
@@ -82,5 +87,10 @@ lp-02     GDS, low-pw.  +50.8 0   +16.1 0        0   --    --         lowpower_0
 lp-03     GDS, low-pw.  +50.5 0   +16.1 0        0   --    --         lowpower_01.rst
 lp-04     GDS, low-pw.  +55.3 0   +16.0 0        0   61405 40,761     lowpower_01.rst
 rel-1.6lp release, l-p  +55.6 0   +16.0 0        0   61405 40,761     release_notes.rst
-releases  1.0 to 1.6    --    --  --    --       --  --    --         release_notes.rst
+r3-01     ECO, 943 ps   +66.9 0   +11.9 0        0   63298 40,864     revision_3.rst
+r3-02     ECO, 833 ps   +51.2 0   +10.9 0        0   65486 41,069     revision_3.rst
+r3-03     ECO, compact  +54.3 0   +10.4 0        0   62209 40,842     revision_3.rst
+r3-04     ECO, wide     +56.2 0   +13.3 0        0   63071 40,774     revision_3.rst
+r3-05     ECO, low-pw.  +55.6 0   +14.7 0        0   61434 40,765     revision_3.rst
+releases  1.0 to 1.7    --    --  --    --       --  --    --         release_notes.rst
 ========= ============= ===== === ===== ======== === ===== ========== ========================
