@@ -60,8 +60,8 @@ S2   High     After a core reset a leftover challenge was taken as the next A tr
               slice's r1, shifting every later challenge                    challenge; others are discarded and counted
 S3   High     A core reset during a load left half-written tables that a    Each target has a valid flag, cleared by a core reset and at test=core_reset
               later start accepted                                          load acceptance; a start needs all four
-S4   Medium   A result sum of p could be sent as 0x7F000001, and inputs of  Every lane sent is canonical; every lane received is taken   test=values
-              p or more were undefined                                      modulo p, bit 31 ignored
+S4   Medium   A result sum of p could be sent as 0x7F000001, and inputs of  Every lane sent is canonical; every lane received has bit 31 test=values
+              p or more were undefined                                      ignored, and a 31-bit value v of p or more is used as v − p
 ==== ======== ============================================================= ============================================================ ======================================
 
 3 Register faults of releases 1.1 and 1.2

@@ -66,9 +66,9 @@ a0 + a1·X + a2·X² + a3·X³ of F_p[X]/(X⁴ − 3), with p = 2³¹ − 2²⁴
 occupies 128 bits, coefficient k in bits [32k+31:32k].
 
 Every lane that the block sends is canonical, in 0 to p − 1. Every lane
-that the block receives as a field value is taken modulo p: bit 31 is
-ignored, and a 31-bit value v in p to 2³¹ − 1 is used as v − p. The sender
-may therefore send any 32-bit code.
+that the block receives as a field value has bit 31 ignored, and its
+31-bit value v is used as v − p when it is p or more. The sender may
+therefore send any 32-bit code.
 
 3 Packed stream
 ===============
@@ -103,9 +103,10 @@ of pk_ready in a prefix load is free. A row-eq word is written on its high
 beat. Beats offered while no load is active are not taken.
 
 A target is valid once a load of it has completed (for the prefix table,
-without error). Its valid flag is cleared when a load of it is accepted
-and by a core reset. A load of fewer beats than the maximum leaves the
-higher words as they were.
+without error). A load completes by the fourth clk edge after its last
+beat is transferred. Its valid flag is cleared when a load of it is
+accepted and by a core reset. A load of fewer beats than the maximum
+leaves the higher words as they were.
 
 4 Transcript port
 =================
@@ -144,14 +145,16 @@ The APB port is an APB3 slave on pclk. A transfer has a setup cycle
 in the access cycle in which apb_pready is high. Plain register accesses
 end in their first access cycle. Commands (LOAD, START) and snapshot reads
 (LATENCY, CYCLES, DROPPED) hold apb_pready low until the core has answered
-over the command handshake, which takes about three pclk periods. While
-the APB domain is in reset, and for two pclk periods after it, apb_pready
-is low (section 8). apb_pslverr is valid in the cycle in which apb_pready
-is high.
+over the command handshake, which takes about three pclk periods. Every
+other access, to an unlisted address or a write to a read-only register
+included, ends in its first access cycle. While the APB domain is in
+reset, and for two pclk periods after it, apb_pready is low (section 8).
+apb_pslverr is valid in the cycle in which apb_pready is high.
 
 An access to an address that is not listed, a write to a read-only
 register and a refused command end with apb_pslverr high. A refused
-command changes nothing in the core.
+command changes nothing in the core. A read of LOAD or START reads zero
+without apb_pslverr and starts nothing.
 
 6 Registers
 ===========
@@ -191,7 +194,9 @@ Bit  Name           Meaning
 4    VALID_COLEQ    The column-eq table is valid
 5    VALID_ROWEQ    The row-eq table is valid
 6    VALID_PREFIX   The prefix table is valid
-7    OFFSET_ERROR   The last prefix load was in error
+7    OFFSET_ERROR   The last prefix load was in error. Cleared when a prefix
+                    load is accepted, and set within four clk cycles of a beat
+                    that holds a bad end offset
 8    REFUSED        A command was refused (W1C)
 9    ABORTED        A command was aborted by a core reset (W1C)
 ==== ============== ==========================================================
@@ -258,6 +263,9 @@ tr_out back-pressure                        Beats wait; CYCLES and LATENCY leave
 pk_valid with no load active                Beat not taken
 =========================================== ==================================================
 
+A command set up within three pclk periods after rst_n falls may set
+either REFUSED or ABORTED; its verdict is CORE_RESET.
+
 8 Resets
 ========
 
@@ -279,7 +287,8 @@ never runs twice.
 An APB reset alone clears COLUMNS, STATUS bits 8 and 9 and VERDICT, and
 withdraws a pending request. A running slice and an active load go on. A
 command that was pending when the APB reset came may still have been
-carried out by the core; the host learns the state from STATUS.
+carried out by the core. A START carried out so uses the C that COLUMNS
+held when it was sent. The host learns the state from STATUS.
 
 After an APB reset the STATUS bits of the core (bits 0 to 7) must pass
 through their synchronizers again, which restart with the APB domain. The

@@ -47,9 +47,11 @@ evaluate pass and a fold pass.
 
 After the twelfth fold the final claim, V[0] then W[0], is sent.
 
-Every lane sent is canonical, so a sum equal to p is sent as 0. Lanes
-received are reduced modulo p at the block's edge (the load unit and the
-transcript unit), so every value inside the engine is canonical.
+Every lane sent is canonical, so a sum equal to p is sent as 0. Every
+lane received as a field value has bit 31 ignored at the block's edge
+(the load unit and the transcript unit), and its 31-bit value v is used
+as v − p when it is p or more, so every value inside the engine is
+canonical.
 
 1.2 Segments and the cached product
 -----------------------------------
@@ -101,8 +103,8 @@ CYCLES reports it (Moguer-SCE interface, section 6), is exactly
 
 where S is the number of segments of the slice and K is the fixed overhead
 of pipeline fill, drain and turnaround over the twelve rounds, given in
-section 3.6. S ranges from 1 to 4,096, so a slice takes from 63,476 + K to
-79,856 + K cycles.
+section 3.6. S ranges from 0 to 316, so a slice takes from 63,472 + K to
+64,736 + K cycles.
 
 At other multiplier counts the array issues the base multiplies of a pass
 as one packed stream, MULTIPLIERS a cycle, with a partial sum for each
