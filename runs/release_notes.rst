@@ -718,3 +718,20 @@ Nets rerouted              44                44                64               
 The mutant survivors are revision 2's four in every configuration, with
 the handshake's at line 250 of its patched RTL. Equivalence proved each
 final netlist equal to its revision 3 RTL.
+
+``signoff run --release`` then ran at the release commit eacb060, in a
+checkout of that commit whose build/ is the same build, one
+configuration after the other. The table gives each verdict so far.
+
+=========================== ============================================================
+Configuration (NAME)        Verdict of ``signoff run signoff/NAME.toml --release``
+=========================== ============================================================
+moguer_sce_rev3             SIGNOFF PASS moguer_sce_rev3: 32 passed; not applicable:
+                            antenna, levels
+moguer_sce_1g2_rev3         SIGNOFF PASS moguer_sce_1g2_rev3: 32 passed; not applicable:
+                            antenna, levels
+moguer_sce_compact_rev3     SIGNOFF PASS moguer_sce_compact_rev3: 32 passed; not
+                            applicable: antenna, levels
+=========================== ============================================================
+
+Not yet run there: moguer_sce_wide_rev3, moguer_sce_lowpower_rev3, moguer_sce_rev2, moguer_sce_1g2_rev2, moguer_sce_compact, moguer_sce_wide, moguer_sce_lowpower, moguer_sce, moguer_sce_1g2.
