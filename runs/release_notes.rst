@@ -734,6 +734,8 @@ moguer_sce_compact_rev3     SIGNOFF PASS moguer_sce_compact_rev3: 32 passed; not
                             applicable: antenna, levels
 moguer_sce_wide_rev3        SIGNOFF PASS moguer_sce_wide_rev3: 32 passed; not
                             applicable: antenna, levels
+moguer_sce_lowpower_rev3    SIGNOFF PASS moguer_sce_lowpower_rev3: 32 passed; not
+                            applicable: antenna, levels
 =========================== ============================================================
 
-Not yet run there: moguer_sce_lowpower_rev3, moguer_sce_rev2, moguer_sce_1g2_rev2, moguer_sce_compact, moguer_sce_wide, moguer_sce_lowpower, moguer_sce, moguer_sce_1g2.
+Not yet run there: moguer_sce_rev2, moguer_sce_1g2_rev2, moguer_sce_compact, moguer_sce_wide, moguer_sce_lowpower, moguer_sce, moguer_sce_1g2.
