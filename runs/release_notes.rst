@@ -736,6 +736,18 @@ moguer_sce_wide_rev3        SIGNOFF PASS moguer_sce_wide_rev3: 32 passed; not
                             applicable: antenna, levels
 moguer_sce_lowpower_rev3    SIGNOFF PASS moguer_sce_lowpower_rev3: 32 passed; not
                             applicable: antenna, levels
+moguer_sce_rev2             SIGNOFF PASS moguer_sce_rev2: 32 passed; not applicable:
+                            antenna, levels
 =========================== ============================================================
 
-Not yet run there: moguer_sce_rev2, moguer_sce_1g2_rev2, moguer_sce_compact, moguer_sce_wide, moguer_sce_lowpower, moguer_sce, moguer_sce_1g2.
+Not yet run there: moguer_sce_1g2_rev2, moguer_sce_compact, moguer_sce_wide, moguer_sce_lowpower, moguer_sce, moguer_sce_1g2.
+
+The first release run of moguer_sce_rev2 there failed (25 passed;
+failed: gatesim, size, equiv, drc, lvs, rebuilt, record), because the
+build held that configuration's final DEF but not the synthesized
+netlist, GDS and views that the run reads. ``make ECO=rev2 synth gds
+handoff``, and the same for the six other earlier configurations, made
+them from the release commit, each final DEF unchanged (SHA-256
+a76e490a05f4, ecee7ef2359f, 5d08dcf0f7fe, 80a6e3853362, a9bc12c606fd,
+43e70cec20b7, 1cde527cea92, first twelve digits). The table gives the
+run after that.
