@@ -742,9 +742,13 @@ moguer_sce_1g2_rev2         SIGNOFF PASS moguer_sce_1g2_rev2: 32 passed; not app
                             antenna, levels
 moguer_sce_compact          SIGNOFF PASS moguer_sce_compact: 31 passed; not applicable:
                             frozen, antenna, levels
+moguer_sce_wide             SIGNOFF PASS moguer_sce_wide: 31 passed; not applicable:
+                            frozen, antenna, levels
+moguer_sce_lowpower         SIGNOFF PASS moguer_sce_lowpower: 31 passed; not applicable:
+                            frozen, antenna, levels
 =========================== ============================================================
 
-Not yet run there: moguer_sce_wide, moguer_sce_lowpower, moguer_sce, moguer_sce_1g2.
+Not yet run there: moguer_sce, moguer_sce_1g2.
 
 The first release run of moguer_sce_rev2 there failed (25 passed;
 failed: gatesim, size, equiv, drc, lvs, rebuilt, record), because the
