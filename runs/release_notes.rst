@@ -721,7 +721,8 @@ final netlist equal to its revision 3 RTL.
 
 ``signoff run --release`` then ran at the release commit eacb060, in a
 checkout of that commit whose build/ is the same build, one
-configuration after the other. The table gives each verdict so far.
+configuration after the other. The table gives the verdict of each of
+the twelve.
 
 =========================== ============================================================
 Configuration (NAME)        Verdict of ``signoff run signoff/NAME.toml --release``
@@ -746,9 +747,11 @@ moguer_sce_wide             SIGNOFF PASS moguer_sce_wide: 31 passed; not applica
                             frozen, antenna, levels
 moguer_sce_lowpower         SIGNOFF PASS moguer_sce_lowpower: 31 passed; not applicable:
                             frozen, antenna, levels
+moguer_sce                  SIGNOFF PASS moguer_sce: 31 passed; not applicable: frozen,
+                            antenna, levels
+moguer_sce_1g2              SIGNOFF PASS moguer_sce_1g2: 31 passed; not applicable:
+                            frozen, antenna, levels
 =========================== ============================================================
-
-Not yet run there: moguer_sce, moguer_sce_1g2.
 
 The first release run of moguer_sce_rev2 there failed (25 passed;
 failed: gatesim, size, equiv, drc, lvs, rebuilt, record), because the

@@ -220,8 +220,6 @@ three chains that the new flops joined.
 5 Not done here
 ===============
 
-- ``signoff run --release`` at the release commit, on the twelve
-  configurations (Moguer-SCE release notes, section 8).
 - The records were made in the working checkout, not on a separate clean
   checkout; the seven earlier configurations' final DEFs rebuilt bit for
   bit there, and revision 3's layouts were built there for the first
